@@ -15,7 +15,7 @@ MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHP
 
 # Folders and results
 BUILD := build
-FLOW := $(BUILD)/flow
+FLOW ?= $(BUILD)/flow
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 PLATFORM := $(BUILD)/platform/platform.tcl
@@ -39,10 +39,10 @@ CHECK_LEGAL = $(if $(filter $(GLOBAL_PLACE_DB),$(CHECK_DB)),0,1)
 # Tools
 STAMP := $(PYTHON) flow/scripts/stamp.py
 STREAM := $(PYTHON_EXE) flow/scripts/stream.py
-OPENROAD := THREADS=$(THREADS) SDC=$(SDC) openroad -no_init -threads $(THREADS) -exit
+OPENROAD := THREADS=$(THREADS) SDC=$(SDC) FLOW_DIR=$(FLOW) openroad -no_init -threads $(THREADS) -exit
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
-FLOW_LIBRARY := flow/lib/flow.tcl flow/coypu_hcu/setup.tcl
+FLOW_LIBRARY := flow/lib/flow.tcl flow/coypu_hcu/setup.tcl flow/coypu_hcu/wire_rc.tcl
 
 .PHONY: all platform synth floorplan global-place scan place cts cts-repair global-route route finish eco views signoff \
   flow-ci ci-checks floorplan-check bench early ci picture clean-flow FORCE
@@ -288,18 +288,18 @@ check-topmetal2:
 	$(CHECK_TIMEOUT) $(PYTHON_EXE) flow/checks/topmetal2.py --gds $(FINAL_GDS) --layer-map $(LAYER_MAP) \
 	  --report $(CHECKS)/topmetal2.rpt | tee $(CHECK_LOGS)/topmetal2.log
 
-# Global-route estimate against extraction of the final layout
+# Per-layer wire values against extraction of the final layout
 check-correlation:
 	@mkdir -p $(CHECK_LOGS) $(CHECKS)/correlation
-	STAGE_DB=$(GRT_DB) STAGE_PARASITICS=global_route STAGE_CLOCKS=propagated STAGE_SLACK=$(CHECKS)/correlation/estimate.tsv \
-	  STAGE_SPEF=$(CHECKS)/correlation/estimate.spef $(CHECK_OPENROAD) flow/checks/stage_timing.tcl \
+	STAGE_DB=$(GRT_DB) STAGE_CORNER=typical STAGE_PARASITICS=global_route STAGE_CLOCKS=propagated \
+	  STAGE_SLACK=$(CHECKS)/correlation/estimate.tsv STAGE_SPEF=$(CHECKS)/correlation/estimate.spef $(CHECK_OPENROAD) flow/checks/stage_timing.tcl \
 	  | tee $(CHECK_LOGS)/correlation_estimate.log
 	STAGE_DB=$(FINAL_DB) STAGE_PARASITICS=extract STAGE_RULES=$(RCX_RULES) STAGE_CLOCKS=propagated \
 	  STAGE_SLACK=$(CHECKS)/correlation/extract.tsv STAGE_SPEF=$(CHECKS)/correlation/extract.spef \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/correlation_extract.log
-	$(PYTHON) flow/checks/correlation.py --estimate $(CHECKS)/correlation/estimate.spef \
-	  --extract $(CHECKS)/correlation/extract.spef --rc $(BUILD)/platform/rc.tcl \
-	  --run "estimate_parasitics -global_routing on $(GRT_DB) against extract_parasitics on $(FINAL_DB) with the kit's IHP_rcx_patterns.rules" \
+	$(PYTHON) flow/checks/correlation.py --def $(FLOW)/6_final.def --extract $(CHECKS)/correlation/extract.spef \
+	  --wire-rc flow/coypu_hcu/wire_rc.tcl --estimate $(CHECKS)/correlation/estimate.spef \
+	  --run "routed wires of $(FLOW)/6_final.def, extract_parasitics on $(FINAL_DB) with the kit's IHP_rcx_patterns.rules, estimate_parasitics -global_routing on $(GRT_DB) at the typical corner" \
 	  --report $(CHECKS)/correlation.rpt --record runs/correlation.rst | tee $(CHECK_LOGS)/correlation.log
 
 # Setup margin per stage against the sign-off extraction
@@ -393,11 +393,11 @@ $(BAD)/placed.spef: $(PLACE_DB) flow/checks/stage_timing.tcl
 	STAGE_DB=$(PLACE_DB) STAGE_PARASITICS=placement STAGE_CLOCKS=ideal STAGE_SLACK=$(BAD)/placed.tsv STAGE_SPEF=$@ \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(BAD)/placed_timing.log
 
-bad-input-correlation: $(BAD)/placed.spef
-	awk '/^\*D_NET/ { $$3 = $$3 * 1.3 } { print }' $(BAD)/placed.spef > $(BAD)/placed_high_c.spef
-	$(EXPECT_FAILURE) --name "correlation with a capacitance 30% high" --says "FAIL against" \
-	  --log $(BAD)/correlation.log -- $(PYTHON) flow/checks/correlation.py --estimate $(BAD)/placed.spef \
-	  --extract $(BAD)/placed_high_c.spef --rc $(BUILD)/platform/rc.tcl --run "bad input" --report $(BAD)/correlation.rpt
+bad-input-correlation:
+	awk '/^\*D_NET/ { $$3 = $$3 * 1.3 } { print }' $(CHECKS)/correlation/extract.spef > $(BAD)/extract_high_c.spef
+	$(EXPECT_FAILURE) --name "correlation with an extracted capacitance 30% high" --says "FAIL against" \
+	  --log $(BAD)/correlation.log -- $(PYTHON) flow/checks/correlation.py --def $(FLOW)/6_final.def \
+	  --extract $(BAD)/extract_high_c.spef --wire-rc flow/coypu_hcu/wire_rc.tcl --run "bad input" --report $(BAD)/correlation.rpt
 
 bad-input-margin: $(BAD)/placed.spef
 	awk -F '\t' -v OFS='\t' 'NR == 1 { $$2 = -0.5 } { print }' $(BAD)/placed.tsv > $(BAD)/placed_late.tsv

@@ -168,6 +168,8 @@ Each figure is at the slow corner with the 5 % derate, and with the scan flip-fl
      - 8.0 ns, ignoring clock latency
    * - scan ports (shift)
      - 16 ns each way, 40 % of the shift period
+   * - scan ports (func)
+     - 40 % of the chain's clock period each way: 3.478 ns for the seven ``clk`` chains, 8.0 ns for the ``hclk`` chain, because each chain's last register also drives its ``scan_out`` pin in functional operation
 
 Floorplan
 ---------
@@ -205,6 +207,47 @@ Clock tree
 ----------
 
 The clock enters at the southwest corner, where a root buffer drives a trunk that climbs west of the center-line macros to two taps, 30 um below and above the center line. Each tap drives the tree of its own lane band only, so no branch of the tree crosses the center-line wall. Both clock gates stand beside the taps and are fed from the trunk, and each gated clock is split into a south and a north tap in the same way. The taps are balanced on the mean register arrival below each, and the SRAM clock pins are brought to lead the register mean by about 0.1 ns, which helps the read path and the SRAMs' input hold times. The limits are an insertion delay of 2.7 ns and a skew of 0.6 ns over every register and macro clock pin.
+
+Wire parasitics
+---------------
+
+Every stage before extraction estimates its wires with the project's own per-layer values (``flow/coypu_hcu/wire_rc.tcl``) in place of the platform's. They were fitted on the routed layout of run R17 against the kit's extraction at the typical corner: for each signal net, the routed length on each layer and the vias of each cut layer against the extracted resistance and capacitance, with the median net then centered on the extraction. The platform's values had half the extracted capacitance on Metal5 and a tenth of the via resistance, so the global-route estimate read long nets about 30 % light and missed the extracted setup slack by about 2 ns. The slow and fast corners scale the capacitance by 1.12 and 0.88, as sign-off's extraction does, and keep the resistance. The placement estimate uses one value for signal wires and one for clock wires, each summed over the routed nets of its kind, vias included.
+
+.. list-table:: Wire values fitted on run R17 (nominal)
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+     - Capacitance
+   * - Metal2
+     - 0.438 ohm/um
+     - 0.135 fF/um
+   * - Metal3
+     - 0.442 ohm/um
+     - 0.185 fF/um
+   * - Metal4
+     - 0.436 ohm/um
+     - 0.159 fF/um
+   * - Metal5
+     - 0.440 ohm/um
+     - 0.187 fF/um
+   * - TopMetal1
+     - 0.010 ohm/um
+     - 0.150 fF/um
+   * - Via1 to Via4
+     - 20.0 to 20.1 ohm per cut
+     -
+   * - TopVia1
+     - 4.2 ohm per cut
+     -
+   * - signal wire, placement estimate
+     - 2.27 ohm/um
+     - 0.169 fF/um
+   * - clock wire, placement estimate
+     - 2.60 ohm/um
+     - 0.163 fF/um
+
+With these values the global-route database of run R16 reads a worst setup slack of -2.20 ns, against -2.165 ns extracted after its detailed route, where the platform's values had read +0.017 ns (run R19). It still reads short nets heavy: nets under 2 fF come out at 2.3 times their extracted capacitance on that layout. The correlation record in ``runs/`` gives both comparisons for the latest layout.
 
 RTL freeze
 ----------

@@ -70,7 +70,7 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
    * - ``check-topmetal2``
      - no shape on TopMetal2 in the GDS, and the wide-line spacing rule TM2.bR
    * - ``check-correlation``
-     - per-layer R and C used before routing within 10 % (median net) of extraction
+     - the per-layer R and C used before routing, applied to each net's routed length per layer and its vias, within 10 % (median net) of extraction; the global-route estimate by net size is recorded beside it
    * - ``check-margin``
      - a setup margin per stage such that no endpoint meeting its global-route margin fails after extraction
    * - ``check-scan``

@@ -6,10 +6,14 @@ design = "design.json"
 # Tool time-outs, scaled for eight SRAMs and 31,000 cells on a 2.2 mm2 die
 patience = 3
 
+# Flow results, moved by -D flow=FOLDER for a trial layout
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/coypu_hcu.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -109,6 +113,29 @@ input_ns = [0.0, 16.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+# Chain ports in functional operation, 40% of their clock's period: the last
+# register of each chain also drives its scan_out pin (Coypu-HCU plan,
+# Timing budgets)
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]"]
+modes = ["func"]
+input_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+output_ns = [0.0, 3.478]
+
+[[timing.port]]
+name = ["scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
 
 # Clock-domain crossings
 [[crossing]]

@@ -2,12 +2,13 @@
 
 import argparse
 import os
-import re
-import statistics
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from wires import ROUTING_LAYERS, VIA_LAYERS, InputError, quartiles, read_def_wires, read_spef_totals, read_wire_rc  # noqa: E402
+
 LIMIT = 0.10
-SCALES = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+BINS = [0, 2, 5, 10, 20, 50, 100, 200, 500, float("inf")]
 
 
 def stop(text):
@@ -16,98 +17,76 @@ def stop(text):
     sys.exit(1)
 
 
-def read_spef(path):
-    # Total wire capacitance (farads) and summed resistance (ohms) of each net
-    if not os.path.isfile(path):
-        stop(f"{path} does not exist")
-    names = {}
-    nets = {}
-    units = {}
-    net = None
-    section = None
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("//"):
-                continue
-            key = fields[0]
-            if key in ("*C_UNIT", "*R_UNIT"):
-                if len(fields) != 3 or fields[2].upper() not in SCALES:
-                    stop(f"{path}:{number}: cannot parse the unit '{line.strip()}'")
-                units[key] = float(fields[1]) * SCALES[fields[2].upper()]
-            elif key == "*NAME_MAP":
-                section = "names"
-            elif section == "names" and re.fullmatch(r"\*\d+", key):
-                names[key] = fields[1]
-            elif key == "*D_NET":
-                if len(fields) != 3:
-                    stop(f"{path}:{number}: cannot parse '{line.strip()}'")
-                name = names.get(fields[1], fields[1]).replace("\\", "")
-                net = nets[name] = [float(fields[2]), 0.0]
-                section = None
-            elif key in ("*CONN", "*CAP"):
-                section = key
-            elif key == "*RES":
-                section = "*RES"
-            elif key == "*END":
-                net = None
-                section = None
-            elif section == "*RES" and net is not None:
-                if len(fields) != 4:
-                    stop(f"{path}:{number}: cannot parse the resistor '{line.strip()}'")
-                net[1] += float(fields[3])
-    if set(units) != {"*C_UNIT", "*R_UNIT"}:
-        stop(f"{path} gives no C_UNIT or R_UNIT")
-    if not nets:
-        stop(f"{path} has no nets")
-    return {name: (c * units["*C_UNIT"], r * units["*R_UNIT"]) for name, (c, r) in nets.items()}
-
-
-def quartiles(values):
-    values = sorted(values)
-    return values[len(values) // 4], statistics.median(values), values[3 * len(values) // 4]
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--estimate", required=True)
-    parser.add_argument("--extract", required=True)
-    parser.add_argument("--rc", required=True, help="the platform's set_layer_rc file")
-    parser.add_argument("--run", required=True, help="what made the two files, for the record")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the final layout")
+    parser.add_argument("--extract", required=True, help="nominal extraction of the same layout")
+    parser.add_argument("--wire-rc", required=True, help="the flow's per-layer values")
+    parser.add_argument("--estimate", help="global-route estimate, compared but not judged")
+    parser.add_argument("--run", required=True, help="what made the files, for the record")
     parser.add_argument("--report", required=True)
     parser.add_argument("--record")
     args = parser.parse_args()
 
-    # Read both sets of parasitics
-    print(f"correlation: estimate {args.estimate}, extraction {args.extract}")
-    estimate = read_spef(args.estimate)
-    extract = read_spef(args.extract)
-    common = sorted(set(estimate) & set(extract))
-    print(f"correlation: {len(estimate)} estimated nets, {len(extract)} extracted, {len(common)} in both")
+    # Read the layout, its extraction and the flow's values
+    print(f"correlation: routed wires {args.def_file}, extraction {args.extract}, values {args.wire_rc}")
+    try:
+        values = read_wire_rc(args.wire_rc)
+        wires = read_def_wires(args.def_file)
+        extract = read_spef_totals(args.extract)
+        estimate = read_spef_totals(args.estimate) if args.estimate else None
+    except (InputError, OSError, ValueError) as error:
+        stop(str(error))
 
-    # Compare nets with wire on both sides
+    # Model each routed net with the per-layer values
     rows = []
     skipped = 0
-    for name in common:
-        (c_est, r_est), (c_ext, r_ext) = estimate[name], extract[name]
-        if c_ext <= 0 or r_ext <= 0 or c_est <= 0 or r_est <= 0:
+    for name, net in sorted(wires.items()):
+        if name not in extract or sum(net["lengths"].values()) <= 0:
             skipped += 1
             continue
-        rows.append((name, r_est / r_ext, c_est / c_ext, c_ext))
+        c_ext, r_ext = extract[name]
+        if c_ext <= 0 or r_ext <= 0:
+            skipped += 1
+            continue
+        c_model = sum(values[layer][1] * net["lengths"].get(layer, 0.0) for layer in ROUTING_LAYERS) * 1e-15
+        r_model = sum(values[layer][0] * net["lengths"].get(layer, 0.0) for layer in ROUTING_LAYERS)
+        r_model += sum(values[via][0] * net["vias"].get(via, 0) for via in VIA_LAYERS)
+        rows.append((name, r_model / r_ext, c_model / c_ext, c_ext))
+    print(f"correlation: {len(rows)} routed nets compared, {skipped} without wire or extraction")
     if len(rows) < 100:
-        stop(f"only {len(rows)} nets have wire in both files")
-    totals = [sum(estimate[row[0]][index] for row in rows) / sum(extract[row[0]][index] for row in rows) for index in (1, 0)]
-    print(f"correlation: summed over the nets, R estimate over extraction {totals[0]:.3f}, C {totals[1]:.3f} (not judged)")
+        stop(f"only {len(rows)} nets have wire and extraction")
+    unknown = set()
+    for net in wires.values():
+        unknown |= (set(net["lengths"]) - set(ROUTING_LAYERS) - {"Metal1"}) | (set(net["vias"]) - set(VIA_LAYERS))
+    if unknown:
+        stop(f"the layout uses layers that the values leave out: {', '.join(sorted(unknown))}")
+
+    # Judge the median net
     r_quartiles = quartiles([row[1] for row in rows])
     c_quartiles = quartiles([row[2] for row in rows])
     r_ok = abs(r_quartiles[1] - 1) <= LIMIT
     c_ok = abs(c_quartiles[1] - 1) <= LIMIT
-    for label, values, ok in (("R", r_quartiles, r_ok), ("C", c_quartiles, c_ok)):
-        print(f"correlation: {label} estimate over extraction, median net {values[1]:.3f} "
-              f"(quartiles {values[0]:.3f} and {values[2]:.3f}), {'pass' if ok else 'FAIL'} against 1 +-{LIMIT}")
+    for label, figures, ok in (("R", r_quartiles, r_ok), ("C", c_quartiles, c_ok)):
+        print(f"correlation: {label} per-layer values over extraction, median net {figures[1]:.3f} "
+              f"(quartiles {figures[0]:.3f} and {figures[2]:.3f}), {'pass' if ok else 'FAIL'} against 1 +-{LIMIT}")
+
+    # Compare the global-route estimate by net size
+    size_rows = []
+    if estimate is not None:
+        for low, high in zip(BINS, BINS[1:]):
+            ratios = []
+            for name, _, _, c_ext in rows:
+                if low <= c_ext * 1e15 < high and name in estimate and estimate[name][0] > 0 and estimate[name][1] > 0:
+                    ratios.append((estimate[name][0] / c_ext, estimate[name][1] / extract[name][1]))
+            if ratios:
+                size_rows.append((low, high, len(ratios), quartiles([c for c, _ in ratios])[1],
+                                  quartiles([r for _, r in ratios])[1]))
+        for low, high, count, c_median, r_median in size_rows:
+            print(f"correlation: global-route estimate, nets of {low:g} to {high:g} fF: {count} nets, "
+                  f"C median {c_median:.3f}, R median {r_median:.3f} (not judged)")
 
     # Write the report and the record
-    settings = [line.strip() for line in open(args.rc) if line.strip().startswith("set_")]
     table = [
         ".. list-table::",
         "   :header-rows: 1",
@@ -118,15 +97,33 @@ def main():
         "     - Upper quartile",
         "     - Target",
     ]
-    for label, values in (("R, estimate over extraction", r_quartiles), ("C, estimate over extraction", c_quartiles)):
-        table += [f"   * - {label}", f"     - {values[0]:.3f}", f"     - {values[1]:.3f}", f"     - {values[2]:.3f}",
+    for label, figures in (("R, per-layer values over extraction", r_quartiles),
+                           ("C, per-layer values over extraction", c_quartiles)):
+        table += [f"   * - {label}", f"     - {figures[0]:.3f}", f"     - {figures[1]:.3f}", f"     - {figures[2]:.3f}",
                   f"     - 1 +- {LIMIT:.2f}"]
+    size_table = []
+    if size_rows:
+        size_table = [
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+            "   * - Extracted net capacitance",
+            "     - Nets",
+            "     - C, estimate over extraction",
+            "     - R, estimate over extraction",
+        ]
+        for low, high, count, c_median, r_median in size_rows:
+            span = f"{low:g} fF and more" if high == float("inf") else f"{low:g} to {high:g} fF"
+            size_table += [f"   * - {span}", f"     - {count}", f"     - {c_median:.3f}", f"     - {r_median:.3f}"]
+    settings = [line.rstrip() for line in open(args.wire_rc) if line.startswith("set wire_rc")]
     os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
     with open(args.report, "w") as report:
-        report.write(f"Wire R and C, global-route estimate against extraction\n{args.run}\n")
-        report.write(f"nets compared {len(rows)}, without wire on one side {skipped}\n\n")
+        report.write(f"Wire R and C, per-layer values against extraction\n{args.run}\n")
+        report.write(f"nets compared {len(rows)}, without wire or extraction {skipped}\n\n")
         report.write("\n".join(table) + "\n\n")
-        report.write(f"summed over the nets (not judged): R estimate over extraction {totals[0]:.3f}, C {totals[1]:.3f}\n\n")
+        if size_table:
+            report.write("global-route estimate by net size (median net, not judged):\n")
+            report.write("\n".join(size_table) + "\n\n")
         worst = sorted(rows, key=lambda row: -abs(row[2] - 1) * row[3])[:20]
         report.write("largest capacitance differences (net, R ratio, C ratio, extracted C in fF):\n")
         for name, r_ratio, c_ratio, c_ext in worst:
@@ -137,15 +134,18 @@ def main():
             title = "Wire R and C correlation"
             record.write(f"{title}\n{'=' * len(title)}\n\n")
             record.write("This file is generated by flow/checks/correlation.py (make check-correlation). Do not edit it.\n\n")
-            record.write(f"It compares each net's wire resistance and capacitance as estimated at global route with "
-                         f"the extraction of the routed block ({args.run}). Each figure is the estimate over the "
-                         f"extraction, taken over {len(rows)} signal nets. The median net must lie within "
-                         f"{100 * LIMIT:.0f}% for R and for C. Layers are not separated, because the extracted "
-                         "parasitics name no layer.\n\n")
+            record.write(f"It compares the flow's per-layer wire resistance and capacitance with the extraction of the "
+                         f"routed block ({args.run}). For each signal net, the routed length on each layer and the "
+                         f"vias of each cut layer are taken from the layout and multiplied by the flow's values. "
+                         f"Each figure is that model over the extraction, taken over {len(rows)} nets. The median "
+                         f"net must lie within {100 * LIMIT:.0f}% for R and for C.\n\n")
             record.write("\n".join(table) + "\n\n")
-            record.write(f"Summed over the same nets, the estimate is {totals[0]:.3f} times the extracted resistance "
-                         f"and {totals[1]:.3f} times the extracted capacitance. These sums are not held to a target.\n\n")
-            record.write("The estimate used these settings of the technology set-up:\n\n.. code-block:: tcl\n\n")
+            if size_table:
+                record.write("The global-route estimate (estimate_parasitics -global_routing) adds the route's own "
+                             "length error to these values. Its median net in each size range is shown below and is "
+                             "not held to a target. Its effect on timing is judged by the setup margin check.\n\n")
+                record.write("\n".join(size_table) + "\n\n")
+            record.write("The flow's values, in ohm and fF per um at the nominal extraction:\n\n.. code-block:: tcl\n\n")
             record.write("\n".join(f"   {line}" for line in settings) + "\n")
         print(f"correlation: wrote {args.record}")
     if not (r_ok and c_ok):

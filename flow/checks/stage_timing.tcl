@@ -14,13 +14,14 @@ proc stop { text } {
   exit 1
 }
 
-# Read the stage at the slow corner
+# Read the stage at one corner, the slow one unless named
+set corner [expr { [info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "slow" }]
 if { ![file exists $database] } {
   stop "$database does not exist"
 }
-puts "stage: reading $database, $parasitics parasitics, $clocks clocks"
+puts "stage: reading $database at the $corner corner, $parasitics parasitics, $clocks clocks"
 source flow/coypu_hcu/setup.tcl
-flow_read_platform slow
+flow_read_platform $corner
 read_db $database
 flow_set_layers
 
@@ -28,9 +29,6 @@ flow_set_layers
 # The port budgets move to the registers' mean clock arrival once the tree is built, so the flag goes ahead of the constraints.
 if { $clocks == "propagated" } {
   set ::clock_tree_built 1
-  if { [info exists cts(rc_layers)] } {
-    set_wire_rc -clock -layers $cts(rc_layers)
-  }
 }
 flow_read_sdc
 if { $clocks == "propagated" } {

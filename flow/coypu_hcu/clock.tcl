@@ -9,9 +9,8 @@ flow_read_db 3_place
 flow_set_layers
 set_dont_use $platform(dont_use)
 
-# Estimate the tree's wires on its own layers
+# Route the tree on its own layers
 set_routing_layers -signal $platform(signal_layers) -clock $cts(layers)
-set_wire_rc -clock -layers $cts(rc_layers)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

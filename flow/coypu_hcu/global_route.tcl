@@ -3,11 +3,12 @@
 source flow/lib/flow.tcl
 source flow/coypu_hcu/setup.tcl
 
-# Read the tree at the slow and fast corners
-flow_read_platform {slow fast}
+# Read the tree at every corner
+# The typical corner is loaded for the SRAM input pins, whose slew limit is
+# tightest there.
+flow_read_platform {slow typical fast}
 read_db $flow_dir/4_cts.odb
 flow_set_layers
-set_wire_rc -clock -layers $cts(rc_layers)
 set_dont_use $platform(dont_use)
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -51,7 +52,7 @@ flow_report_hold 5_1_grt_before_repair
 # A second round repairs the nets that the first round's buffers rerouted.
 # Margins on slew and capacitance leave room for the extracted wires.
 for { set round 1 } { $round <= $route(repair_rounds) } { incr round } {
-  repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+  flow_repair_design $route(slew_margin) $route(cap_margin)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_design_$round.rpt

@@ -42,6 +42,14 @@ set grid(top_width) 3.28
 set grid(top_pitch) 75.44
 set grid(top_offset) 18.04
 
+# Wire parasitics
+# Sign-off's slow and fast extractions scale the nominal capacitance by 1.12 and 0.88
+# and keep the resistance.
+set extraction(wire_rc) flow/coypu_hcu/wire_rc.tcl
+set extraction(layers) {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set extraction(vias) {Via1 Via2 Via3 Via4 TopVia1}
+set extraction(scale) {slow 1.12 typical 1.0 fast 0.88}
+
 # Placement
 set place(density) 0.55
 set place(pad) 1
@@ -53,7 +61,6 @@ array set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Clock tree
 set cts(layers) Metal3-Metal5
-set cts(rc_layers) {Metal3 Metal4 Metal5}
 set cts(cluster_size) 8
 set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
@@ -66,7 +73,7 @@ set repair(setup_margin) 0.2
 set repair(hold_margin) 0.1
 
 # Global route
-set route(setup_margin) 0.05
+set route(setup_margin) 0.1
 set route(antenna_margin) 10
 set route(end_iteration) 40
 set route(antenna_rounds) 3

@@ -8,7 +8,6 @@ flow_read_platform {slow fast}
 read_db $flow_dir/4_2_cts_repair.odb
 flow_set_layers
 set_routing_layers -signal $platform(signal_layers) -clock $cts(layers)
-set_wire_rc -clock -layers $cts(rc_layers)
 set_dont_use $platform(dont_use)
 estimate_parasitics -placement
 

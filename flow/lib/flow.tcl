@@ -1,6 +1,6 @@
 # Flow library
 
-set flow_dir build/flow
+set flow_dir [expr { [info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow" }]
 set report_dir $flow_dir/reports
 
 # Load the technology and the corner views
@@ -58,12 +58,38 @@ proc flow_read_sdc { } {
 
 # Set layers, adjustments and wire parasitics
 proc flow_set_layers { } {
-  global platform layer_adjustment
+  global platform layer_adjustment extraction flow_corners
   set_routing_layers -signal $platform(signal_layers) -clock $platform(clock_layers)
   foreach {layer adjustment} [array get layer_adjustment] {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   source $platform(rc)
+  flow_set_wire_rc $extraction(wire_rc) $flow_corners
+}
+
+# Apply the calibrated wire parasitics at each loaded corner
+# The file gives ohm and fF per um at the nominal extraction. Each corner scales the
+# capacitance as sign-off's extraction does, and the tools take kohm and pF.
+proc flow_set_wire_rc { file corners } {
+  global extraction
+  source $file
+  foreach corner $corners {
+    set scale [dict get $extraction(scale) $corner]
+    foreach layer $extraction(layers) {
+      lassign $wire_rc($layer) resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance [expr { $resistance * 1e-3 }] \
+        -capacitance [expr { $capacitance * 1e-3 * $scale }]
+    }
+    foreach via $extraction(vias) {
+      set_layer_rc -corner $corner -via $via -resistance [expr { $wire_rc($via) * 1e-3 }]
+    }
+    foreach use {signal clock} {
+      lassign $wire_rc($use) resistance capacitance
+      set_wire_rc -corner $corner -$use -resistance [expr { $resistance * 1e-3 }] \
+        -capacitance [expr { $capacitance * 1e-3 * $scale }]
+    }
+  }
+  puts "parasitics: wire R and C from $file at [join $corners {, }]"
 }
 
 # Save a stage database
@@ -143,6 +169,16 @@ proc flow_report_clocks { name } {
   puts "clocks: wrote $file"
 }
 
+# Repair slew, capacitance and fanout with the test controls free
+# The functional constraints hold scan_en and test_mode constant, which hides their
+# buffer trees from repair_design, so their case analysis is lifted for the repair.
+proc flow_repair_design { slew_margin cap_margin } {
+  set controls [get_ports {scan_en test_mode}]
+  unset_case_analysis $controls
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 $controls
+}
+
 # Repair hold with the platform's hold cells alone
 proc flow_repair_hold { margin } {
   global platform
@@ -184,9 +220,9 @@ proc flow_report_hold { name } {
 # other rule sets: 1.12 at the slow corner and 0.88 at the fast one. Sign-off's
 # own files are read instead when they are newer than the database.
 proc flow_read_parasitics { name } {
-  global flow_dir flow_corners
+  global flow_dir flow_corners extraction
   set corner_names {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
-  set scales {slow 1.12 typical 1.0 fast 0.88}
+  set scales $extraction(scale)
   set db $flow_dir/$name.odb
   set nominal $flow_dir/$name.spef
   set read {}
