@@ -176,13 +176,15 @@ $(VIEWS)/coypu_hcu.gds: $(STAMPS)/views.stamp $(FINAL_GDS)
 	cp $(FINAL_GDS) $@
 
 # Whole sign-off from a clean build, then the project's own checks
+# RECORD=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+RECORD ?=
 
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory views
 	signoff validate signoff/coypu_hcu.toml
 	status=0 ; \
-	signoff run -j $(THREADS) signoff/coypu_hcu.toml --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log || status=1 ; \
+	signoff run -j $(THREADS) signoff/coypu_hcu.toml $(RECORD) --out $(SIGNOFF_OUT) | tee $(LOGS)/signoff.log || status=1 ; \
 	$(MAKE) --no-print-directory own-checks || status=1 ; \
 	exit $$status
 

@@ -249,6 +249,13 @@ Every stage before extraction estimates its wires with the project's own per-lay
 
 With these values the global-route database of run R16 reads a worst setup slack of -2.20 ns, against -2.165 ns extracted after its detailed route, where the platform's values had read +0.017 ns (run R19). It still reads short nets heavy: nets under 2 fF come out at 2.3 times their extracted capacitance on that layout. The correlation record in ``runs/`` gives both comparisons for the latest layout.
 
+Timing closure
+--------------
+
+Setup is repaired at the slow corner and hold at the slow and fast corners at every stage, each against its own estimate: placement with a margin of 0.1 ns on ideal clocks, the built tree with 0.2 ns once the constraints are read again, and global route with 0.1 ns in two rounds, each round rerouting what it buffered. Global route also loads the typical corner, whose Liberty gives the SRAM inputs their tightest slew limit, and lifts the case analysis on ``scan_en`` and ``test_mode`` while slew, capacitance and fanout are repaired, so that the scan-enable tree is buffered for shift.
+
+The ECO on the routed database works in rounds. Each round saves the layout, extracts it with the kit's rules in a session of its own and times both modes at every corner, the shift mode with its own constraints in a second session. A round that is not clean repairs electrical limits, setup (margin 0.05 ns) and hold (margin 0.05 ns), legalizes only the new and resized cells, removes the wires of every net whose pins changed and routes them again. The loop ends when both modes are clean or after four repair rounds.
+
 RTL freeze
 ----------
 

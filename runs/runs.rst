@@ -102,3 +102,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 23,589 synthesized
+   * - R19
+     - calibrated wire R and C, rebuilt to the filled layout; ECO trial and sign-off on a copy
+     - -0.071 extracted before the ECO, +0.105 after
+     - -0.07 before the ECO
+     - +0.023 worst (fast), after the ECO
+     - 0
+     - 0 router markers; 2,223 NW.b and pSD.b markers where the ECO left the rows unfilled
+     - 32,975 at global route

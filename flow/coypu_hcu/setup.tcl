@@ -79,8 +79,11 @@ set route(end_iteration) 40
 set route(antenna_rounds) 3
 
 # Timing ECO on the routed design
-set eco(setup_margin) 0.02
+set eco(rounds) 4
+set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
+set eco(route_iterations) 20
+set eco(route_attempts) 3
 set route(layers) Metal2-TopMetal1
 set route(clock_layers) Metal2-Metal5
 set route(crossing_layer) TopMetal1
