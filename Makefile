@@ -372,7 +372,7 @@ $(BAD)/grid/VDD.current.csv: $(PLACE_DB) tests/cases/checks/grid_current.tcl
 bad-input-current: $(BAD)/grid/VDD.current.csv
 	@mkdir -p $(BAD)/grid_high $(BAD)/grid_broken
 	cp $(BAD)/grid/VSS.current.csv $(BAD)/grid_high/
-	awk -F, -v OFS=, 'NR == 1000 { $$7 = $$7 * 1e4 } { print }' $(BAD)/grid/VDD.current.csv > $(BAD)/grid_high/VDD.current.csv
+	awk -F, -v OFS=, 'NR == 1000 { $$7 = 1.0 } { print }' $(BAD)/grid/VDD.current.csv > $(BAD)/grid_high/VDD.current.csv
 	$(EXPECT_FAILURE) --name "current over the limit" --says "FAIL VDD" --log $(BAD)/current_high.log -- \
 	  $(CHECK_ODB_PYTHON) flow/checks/current.py --db $(PLACE_DB) --tech-lef $(TECH_LEF) --ir $(BAD)/grid_high \
 	  --report $(BAD)/current_high.rpt

@@ -110,3 +110,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers; 2,223 NW.b and pSD.b markers where the ECO left the rows unfilled
      - 32,975 at global route
+   * - R20
+     - make signoff from an empty build folder, ECO clean in one round, sign-off recorded
+     - +0.105
+     - 0
+     - met, +0.023 worst (fast)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,211 placed
+   * - R21
+     - whole sign-off run on R20's layout: SIGNOFF PASS
+     - +0.105
+     - 0
+     - met, +0.023 worst (fast)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,211 placed

@@ -1,6 +1,7 @@
 # Clock insertion delay and skew
 
 source flow/lib/flow.tcl
+source flow/coypu_hcu/setup.tcl
 
 # Limits
 set max_insertion 2.7

@@ -1,6 +1,7 @@
 # Supply currents of the placed design for the current density test
 
 source flow/lib/flow.tcl
+source flow/coypu_hcu/setup.tcl
 
 set out $::env(GRID_OUT)
 file mkdir $out
