@@ -170,6 +170,7 @@ views: $(VIEWS)/coypu_hcu.gds
 
 $(VIEWS)/coypu_hcu.gds: $(STAMPS)/views.stamp $(FINAL_GDS)
 	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_constraints.log
 	VIEW_CORNER=slow $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_slow.log
 	VIEW_CORNER=typical $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_typical.log
 	VIEW_CORNER=fast $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_fast.log

@@ -52,3 +52,10 @@ The record as written at the end of the run, with the tool's own lines:
      script read the flow's settings, the doctored row (current x 1e4) stayed under its limit on this placement
      and was NOT CAUGHT. The row is now set to 1 A: caught, exit 1: current: FAIL VDD Metal1 2.27e+03 mA/um at
      (44.23 630.87) over 1; the unreadable row: caught.
+
+   Hand-off views written again after R21 (make views THREADS=8, layout unchanged), now with the constraints
+   in a session of their own and the corner models without the ports' driving cells
+     views: wrote build/views/coypu_hcu.lef and build/views/coypu_hcu.v
+     views: wrote build/views/coypu_hcu.sdc              (identical to the one written in R20)
+     views: wrote build/views/coypu_hcu_slow.lib, _typical.lib, _fast.lib and their .spef
+     clk to out0_data[0], smallest load: slow 2.424 -> 2.370 ns, typical 1.559 -> 1.529 ns, fast 1.083 -> 1.067 ns

@@ -12,12 +12,25 @@ file mkdir $view_dir
 flow_read_platform $corner
 read_db $flow_dir/6_final.odb
 
-# Write the abstract and the netlist once, ahead of extraction
-if { $corner == "slow" } {
+# Write the abstract, the netlist and the constraints as applied, then stop
+if { [info exists ::env(VIEW_CONSTRAINTS)] } {
   write_abstract_lef -bloat_occupied_layers $view_dir/coypu_hcu.lef
   write_verilog -remove_cells $platform(fill_cells) $view_dir/coypu_hcu.v
   puts "views: wrote $view_dir/coypu_hcu.lef and $view_dir/coypu_hcu.v"
+  flow_read_parasitics 6_final
+  set ::clock_tree_built 1
+  flow_read_sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $view_dir/coypu_hcu.sdc
+  puts "views: wrote $view_dir/coypu_hcu.sdc"
+  exit
 }
+
+# Leave the ports' driving cells out of the timing model
+# write_timing_model adds a port's driving cell to every arc from it, which would
+# make the block's hold look better at the level above than flat timing reads it.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {}
 
 # Time the functional mode on the extracted parasitics
 set parasitics [flow_read_parasitics 6_final]
@@ -29,9 +42,3 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name coypu_hcu_$corner $view_dir/coypu_hcu_$corner.lib
 file copy -force [dict get $parasitics $corner] $view_dir/coypu_hcu_$corner.spef
 puts "views: wrote $view_dir/coypu_hcu_$corner.lib and $view_dir/coypu_hcu_$corner.spef"
-
-# Write the constraints as applied
-if { $corner == "slow" } {
-  write_sdc -no_timestamp $view_dir/coypu_hcu.sdc
-  puts "views: wrote $view_dir/coypu_hcu.sdc"
-}

@@ -27,7 +27,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 58 minutes on 8 threads (run R20): 29 to the filled layout, 8 for the ECO, 20 for the sign-off run. `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views (GDS, LEF, Liberty per corner, each from a session of its own, netlist, SPEF, SDC) into `build/views/`; `make signoff` builds them first. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
+`make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 58 minutes on 8 threads (run R20): 29 to the filled layout, 8 for the ECO, 20 for the sign-off run. `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views (GDS, LEF, Liberty per corner, each from a session of its own and without the ports' driving cells, netlist, SPEF, SDC) into `build/views/`; `make signoff` builds them first. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
 You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -50,5 +50,4 @@ You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, 
 - In the ECO, repair_design judges the nets it looks at on their placement estimate, not on the extraction that the round reads. On R20's layout one round was clean, but on the earlier layout of run R16 ten slew pins on nets across the wall came back in every round.
 - The ECO repairs shift hold on the functional clocks with `test_mode` at 1 and checks shift with its own constraints, and it does not stop on markers that the router leaves (sign-off's routing check does).
 - The global-route estimate still reads short nets heavy (about twice the extracted capacitance under 2 fF); its effect on timing is judged by the setup margin check, which passes.
-- The hand-off Liberty views are written with the SDC's driving cells on the clock ports, which adds the driver's delay to each arc.
 - The fabric reset is released synchronously to `hclk` and resets the fabric flip-flops directly, unlike the plan's synchronizer, so that the first transfer after it is answered rather than lost.
