@@ -59,3 +59,8 @@ The record as written at the end of the run, with the tool's own lines:
      views: wrote build/views/coypu_hcu.sdc              (identical to the one written in R20)
      views: wrote build/views/coypu_hcu_slow.lib, _typical.lib, _fast.lib and their .spef
      clk to out0_data[0], smallest load: slow 2.424 -> 2.370 ns, typical 1.559 -> 1.529 ns, fast 1.083 -> 1.067 ns
+
+   Release run on the same layout (signoff run -j 8 signoff/coypu_hcu.toml --release, its own output folder),
+   after the views were written again
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS coypu_hcu: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** `make signoff` rebuilt the full-size design from an empty build folder to GDS (run R20), and the whole sign-off run on that layout ended with SIGNOFF PASS (run R21): every check of both modes (`func`, `shift`) at the slow, typical and fast corners with extracted parasitics, DRC, LVS, antennas, the supply grid, IR drop and power, and the recorded figures in `runs/signoff.csv`. The project's own checks pass as well. The RTL is frozen. The layout was built by the flow of commit 310049b; the commit that carries this file changes only the project's clock check (`flow/checks/clock.tcl`), which now reads the flow's settings, and no flow stage. The table gives each target against its measured figure and the run that measured it (records in `runs/`). `signoff/pending` is empty.
+**Status: signed off.** `make signoff` rebuilt the full-size design from an empty build folder to GDS (run R20), and the whole sign-off run on that layout ended with SIGNOFF PASS (run R21, and again with `--release`): every check of both modes (`func`, `shift`) at the slow, typical and fast corners with extracted parasitics, DRC, LVS, antennas, the supply grid, IR drop and power, and the recorded figures in `runs/signoff.csv`. The project's own checks pass as well. The RTL is frozen. The layout was built by the flow of commit 310049b; the commit that carries this file changes only the project's clock check (`flow/checks/clock.tcl`), which now reads the flow's settings, and no flow stage. The table gives each target against its measured figure and the run that measured it (records in `runs/`). `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
