@@ -77,3 +77,9 @@ max = 12
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 15999
+
+# Outline at 52 % starting utilization on the frozen netlist: die 1671.36 x 1300.32 um, within 0.1 %
+[[goal]]
+figure = "die_area_um2"
+min = 2171100
+max = 2175500
