@@ -105,8 +105,8 @@ $(STAMPS)/eco.stamp: FORCE
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(STAMPS)/views.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/views.tcl $(FLOW_LIBRARY) $(SDC) constraints/common.sdc --set "THREADS=$(THREADS)" \
-	  --set "OPENROAD=$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/coypu_hcu/views.tcl $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
+	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 # Technology set-up
 $(PLATFORM): $(STAMPS)/platform.stamp
@@ -165,16 +165,51 @@ $(FINAL_GDS): $(STAMPS)/eco.stamp $(FINISH_GDS)
 	$(STREAM) --def $(FLOW)/6_final.def --out $@ | tee -a $(LOGS)/6_final.log
 
 # Hand-off views
-# Each corner's Liberty comes from a session with only that corner loaded.
+# Each corner's Liberty comes from a session with only that corner loaded, and each
+# mode's constraints from a session of their own. The func-only coypu_hcu.sdc of earlier
+# views is removed, so that it is not read in place of the two mode files.
+VIEW_OPENROAD = VIEW_DIR=$(VIEWS) $(OPENROAD)
 views: $(VIEWS)/coypu_hcu.gds
 
 $(VIEWS)/coypu_hcu.gds: $(STAMPS)/views.stamp $(FINAL_GDS)
-	@mkdir -p $(VIEWS)
-	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_constraints.log
-	VIEW_CORNER=slow $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_slow.log
-	VIEW_CORNER=typical $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_typical.log
-	VIEW_CORNER=fast $(OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_fast.log
+	@mkdir -p $(VIEWS) $(LOGS)
+	rm -f $(VIEWS)/coypu_hcu.sdc
+	VIEW_CORNER=slow VIEW_ABSTRACT=1 $(VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_abstract.log
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_func.log
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(subst SDC=$(SDC),SDC=constraints/shift.sdc,$(VIEW_OPENROAD)) flow/coypu_hcu/views.tcl \
+	  | tee $(LOGS)/views_shift.log
+	VIEW_CORNER=slow $(VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_slow.log
+	VIEW_CORNER=typical $(VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_typical.log
+	VIEW_CORNER=fast $(VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(LOGS)/views_fast.log
 	cp $(FINAL_GDS) $@
+
+# Hand-off views against the block's own timing and layout
+# A report for the reader, not a check. It reads what views and the flow left and stops
+# only on a file or a section that it cannot read.
+VIEW_COMPARE = env VIEW_DIR=$(VIEWS) FLOW_DIR=$(FLOW) $(CHECK_OPENROAD) flow/scripts/compare_views.tcl
+VIEW_COMPARE_STA = env VIEW_DIR=$(VIEWS) $(CHECK_TIMEOUT) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+  flow/scripts/compare_views.tcl
+VIEW_CORNERS := slow typical fast
+.PHONY: compare-views report-paths $(addprefix compare-views-,pins $(VIEW_CORNERS))
+
+compare-views: compare-views-pins $(addprefix compare-views-,$(VIEW_CORNERS))
+	COMPARE_STEP=report $(VIEW_COMPARE_STA) | tee $(VIEWS)/compare/report.log
+
+compare-views-pins:
+	@mkdir -p $(VIEWS)/compare
+	COMPARE_STEP=pins $(VIEW_COMPARE) | tee $(VIEWS)/compare/pins.log
+
+$(addprefix compare-views-,$(VIEW_CORNERS)): compare-views-%:
+	@mkdir -p $(VIEWS)/compare
+	COMPARE_STEP=flat COMPARE_CORNER=$* $(VIEW_COMPARE) | tee $(VIEWS)/compare/flat_$*.log
+	COMPARE_STEP=model COMPARE_CORNER=$* $(VIEW_COMPARE_STA) | tee $(VIEWS)/compare/model_$*.log
+
+# Worst setup paths at the slow corner and hold paths at the fast one, with cell locations
+PATHS_DIR ?= $(CHECKS)
+report-paths:
+	@mkdir -p $(PATHS_DIR)
+	PATHS_DB=$(FINAL_DB) PATHS_SPEF_SLOW=$(SPEF_slow) PATHS_SPEF_FAST=$(SPEF_fast) PATHS_REPORT=$(PATHS_DIR)/paths.rpt \
+	  $(CHECK_OPENROAD) flow/scripts/worst_paths.tcl | tee $(PATHS_DIR)/paths.log
 
 # Whole sign-off from a clean build, then the project's own checks
 # RECORD=--record renews runs/signoff.csv from this run's figures.
@@ -305,23 +340,35 @@ check-correlation:
 	  --run "routed wires of $(FLOW)/6_final.def, extract_parasitics on $(FINAL_DB) with the kit's IHP_rcx_patterns.rules, estimate_parasitics -global_routing on $(GRT_DB) at the typical corner" \
 	  --report $(CHECKS)/correlation.rpt --record runs/correlation.rst | tee $(CHECK_LOGS)/correlation.log
 
-# Setup margin per stage against the sign-off extraction
+# Setup margin per stage against the routed layout before the ECO
+# The routed, filled layout is extracted with the kit's rules and sign-off's slow-corner
+# scale, and every stage is judged against it. MARGINS_FROM names the layout that the
+# flow's margins in setup.tcl were derived on.
+MARGINS_FROM ?= run R24's routed layout before the ECO, the first with the crossing channel
+MARGIN_DETAIL := STAGE_DETAIL_WINDOW=0.5
 check-margin:
 	@mkdir -p $(CHECK_LOGS) $(CHECKS)/margin
 	STAGE_DB=$(PLACE_DB) STAGE_PARASITICS=placement STAGE_CLOCKS=ideal STAGE_SLACK=$(CHECKS)/margin/place.tsv \
+	  STAGE_DETAIL=$(CHECKS)/margin/place_paths.tsv $(MARGIN_DETAIL) \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_place.log
 	STAGE_DB=$(CLOCK_DB) STAGE_PARASITICS=placement STAGE_CLOCKS=propagated STAGE_SLACK=$(CHECKS)/margin/clock.tsv \
+	  STAGE_DETAIL=$(CHECKS)/margin/clock_paths.tsv $(MARGIN_DETAIL) \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_clock.log
 	STAGE_DB=$(GRT_DB) STAGE_PARASITICS=global_route STAGE_CLOCKS=propagated STAGE_SLACK=$(CHECKS)/margin/route.tsv \
+	  STAGE_DETAIL=$(CHECKS)/margin/route_paths.tsv $(MARGIN_DETAIL) \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_route.log
-	STAGE_DB=$(FINAL_DB) STAGE_PARASITICS=$(SPEF_slow) STAGE_CLOCKS=propagated STAGE_SLACK=$(CHECKS)/margin/final.tsv \
-	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_final.log
+	STAGE_DB=$(FINISH_DB) STAGE_PARASITICS=extract STAGE_RULES=$(RCX_RULES) STAGE_CLOCKS=propagated \
+	  STAGE_SLACK=$(CHECKS)/margin/routed.tsv STAGE_SPEF=$(CHECKS)/margin/routed.spef \
+	  STAGE_DETAIL=$(CHECKS)/margin/routed_paths.tsv STAGE_DETAIL_WINDOW=3.0 \
+	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_routed.log
 	$(PYTHON) flow/checks/margin.py --setup flow/coypu_hcu/setup.tcl \
-	  --stage "placement=$(CHECKS)/margin/place.tsv=place(setup_margin)" \
-	  --stage "clock tree=$(CHECKS)/margin/clock.tsv=repair(setup_margin)" \
-	  --stage "global route=$(CHECKS)/margin/route.tsv=route(setup_margin)" \
-	  --final $(CHECKS)/margin/final.tsv --run "$(FINAL_DB) with the sign-off run's $(notdir $(SPEF_slow))" \
-	  --report $(CHECKS)/margin.rpt --record runs/setup_margin.rst | tee $(CHECK_LOGS)/margin.log
+	  --stage "placement=$(CHECKS)/margin/place.tsv=$(CHECKS)/margin/place_paths.tsv=place(setup_margin)" \
+	  --stage "clock tree=$(CHECKS)/margin/clock.tsv=$(CHECKS)/margin/clock_paths.tsv=repair(setup_margin)" \
+	  --stage "global route=$(CHECKS)/margin/route.tsv=$(CHECKS)/margin/route_paths.tsv=route(setup_margin)" \
+	  --routed $(CHECKS)/margin/routed.tsv --routed-paths $(CHECKS)/margin/routed_paths.tsv \
+	  --run "$(FINISH_DB), extract_parasitics with the kit's IHP_rcx_patterns.rules, capacitance x1.12 for the slow corner" \
+	  --margins-from "$(MARGINS_FROM)" --report $(CHECKS)/margin.rpt --record runs/setup_margin.rst \
+	  | tee $(CHECK_LOGS)/margin.log
 
 # Scan shift through every chain of the final netlist
 check-scan:
@@ -392,21 +439,27 @@ bad-input-topmetal2:
 	$(EXPECT_FAILURE) --name "TopMetal2 wide lines" --says "wide TopMetal2 lines" --log $(BAD)/topmetal2_wide.log -- \
 	  $(PYTHON_EXE) flow/checks/topmetal2.py --gds $(BAD)/topmetal2_wide.gds --layer-map $(LAYER_MAP) --report $(BAD)/topmetal2_wide.rpt
 
-$(BAD)/placed.spef: $(PLACE_DB) flow/checks/stage_timing.tcl
-	STAGE_DB=$(PLACE_DB) STAGE_PARASITICS=placement STAGE_CLOCKS=ideal STAGE_SLACK=$(BAD)/placed.tsv STAGE_SPEF=$@ \
-	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(BAD)/placed_timing.log
-
 bad-input-correlation:
 	awk '/^\*D_NET/ { $$3 = $$3 * 1.3 } { print }' $(CHECKS)/correlation/extract.spef > $(BAD)/extract_high_c.spef
 	$(EXPECT_FAILURE) --name "correlation with an extracted capacitance 30% high" --says "FAIL against" \
 	  --log $(BAD)/correlation.log -- $(PYTHON) flow/checks/correlation.py --def $(FLOW)/6_final.def \
 	  --extract $(BAD)/extract_high_c.spef --wire-rc flow/coypu_hcu/wire_rc.tcl --run "bad input" --report $(BAD)/correlation.rpt
 
-bad-input-margin: $(BAD)/placed.spef
-	awk -F '\t' -v OFS='\t' 'NR == 1 { $$2 = -0.5 } { print }' $(BAD)/placed.tsv > $(BAD)/placed_late.tsv
-	$(EXPECT_FAILURE) --name "margin with a late endpoint" --says "fail after extraction, worst" --log $(BAD)/margin.log -- \
-	  $(PYTHON) flow/checks/margin.py --setup flow/coypu_hcu/setup.tcl --stage "placement=$(BAD)/placed.tsv=place(setup_margin)" \
-	  --final $(BAD)/placed_late.tsv --run "bad input" --report $(BAD)/margin.rpt
+# An endpoint that meets the global-route margin and fails on the routed layout
+bad-input-margin:
+	@mkdir -p $(BAD)/margin
+	test -s $(CHECKS)/margin/route.tsv && test -s $(CHECKS)/margin/routed.tsv
+	margin=$$(sed -n 's/^set route(setup_margin) //p' flow/coypu_hcu/setup.tcl) ; \
+	awk -F '\t' -v margin=$$margin '$$2 >= margin { print $$1; exit }' $(CHECKS)/margin/route.tsv > $(BAD)/margin/endpoint.txt
+	test -s $(BAD)/margin/endpoint.txt
+	awk -F '\t' -v OFS='\t' 'NR == FNR { late[$$1] = 1; next } $$1 in late { $$2 = -0.05 } { print }' \
+	  $(BAD)/margin/endpoint.txt $(CHECKS)/margin/routed.tsv > $(BAD)/margin/routed_late.tsv
+	$(EXPECT_FAILURE) --name "margin with an endpoint that met the global-route margin and fails routed" \
+	  --says "global route: 1 endpoints met the flow's margin" --log $(BAD)/margin.log -- \
+	  $(PYTHON) flow/checks/margin.py --setup flow/coypu_hcu/setup.tcl \
+	  --stage "global route=$(CHECKS)/margin/route.tsv=$(CHECKS)/margin/route_paths.tsv=route(setup_margin)" \
+	  --routed $(BAD)/margin/routed_late.tsv --routed-paths $(CHECKS)/margin/routed_paths.tsv --run "bad input" \
+	  --margins-from "bad input" --report $(BAD)/margin.rpt
 
 $(BAD)/scan/stitched.v: $(PLACE_DB) tests/cases/checks/stitch_chains.tcl
 	STITCH_DB=$(PLACE_DB) STITCH_OUT=$(BAD)/scan $(CHECK_OPENROAD) tests/cases/checks/stitch_chains.tcl | tee $(BAD)/stitch.log

@@ -196,7 +196,48 @@ Lane 0 occupies the south half and lane 1 the north half, as mirror images about
 
 The hit inputs enter on the west edge and the outputs leave on the east edge, each lane within its own half. The AHB ports, ``hclk``, ``hresetn`` and ``irq`` are on the free east end of the north edge, and ``rst_n``, ``test_mode`` and the scan ports on the free east end of the south edge. ``clk`` enters at the southwest corner. The placement stage pulls the hit and output registers and their port buffers to their pins, because the output budget leaves only about 1.7 ns after the clock's insertion delay.
 
-The center-line macros form a wall from x = 428 um to the east core edge. Every SRAM blocks Metal1 to Metal4, and Metal5 runs horizontally, so no vertical signal layer crosses the center band there. Signals that join the two lane bands must pass west of the wall, through the 25 um channel between the second center table and the coefficient tables, or over the inner macros on TopMetal1. The global route opens TopMetal1 to signals over the inner macros only (run R07).
+Crossing between the lane bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM blocks Metal1 to Metal4, and Metal5 runs horizontally, so the center-line macros form a wall that no vertical signal layer crosses. Signals that join the two lane bands need a way around it. The shared logic (rebuild engine, register file, bridge) serves both lanes: the coefficient write data goes to both coefficient tables, the rebuild engine reads both histograms and writes all four center tables, and the bridge's read mux collects the readback of every table. On the placement of run R20, 544 nets had pins more than 10 um on both sides of the center line. 284 of them had every pin east of x = 855 um, over the coefficient tables, 93 every pin west of the wall, and 167 spanned both.
+
+Up to run R21, the second center tables stood 25 um west of the coefficient tables, so the wall ran from x = 425 um to the east core edge, with only that 25 um channel through it. Global routing then detoured the crossing nets around the west end of the wall or took them over the inner macros on TopMetal1 (19,260 um of TopMetal1 signal wire in R21). Before repair, R20's global route read -13.1 ns and 3.35 m of wire, and the first repair round inserted 738 buffers.
+
+The floorplan therefore opens a crossing channel of 250 um (``floorplan(crossing_channel)``) between each second center table and its coefficient table, and moves the second center tables west to make room (x = 200 to 617 um). The west opening between the core edge and the second center tables keeps 180 um. Metal2 and Metal4 run vertically at a 0.48 um pitch, and the global route keeps 35 % of Metal2 and 85 % of Metal4, so the channel gives about 620 vertical tracks for the roughly 450 nets that join the bands east of the west opening, and the west opening about 450 tracks. The placer fills the channel with the shared logic that serves both bands, since its nets pull it there. With both ways open, TopMetal1 keeps no global-routing capacity over the inner macros (``route(crossing_adjustment)`` 1.0), so signals route on Metal2 to Metal5 as planned, and the Metal4 obstruction over the center-line macros stays.
+
+.. list-table:: Crossing trials at global route, against run R20
+   :header-rows: 1
+
+   * - Figure
+     - R20
+     - R23: channel 150 um, TopMetal1 open
+     - R24: channel 250 um, TopMetal1 closed
+   * - setup before repair
+     - -13.091 ns
+     - -8.727 ns
+     - -5.406 ns
+   * - buffers in the first repair round
+     - 738
+     - 493
+     - 346
+   * - global route wire length
+     - 3.349 m
+     - 2.743 m
+     - 2.663 m
+   * - setup after the last round
+     - +0.101 ns
+     - -0.099 ns
+     - +0.100 ns
+   * - hold buffers at global route
+     - 76
+     - 27
+     - 24
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+Both trials (runs R23 and R24) ran with 4 threads from the same netlist and settings as R20, apart from the channel and the TopMetal1 adjustment.
 
 Power grid
 ----------

@@ -126,6 +126,8 @@ foreach lane $design(lanes) {
 }
 
 # Place the tables back to back on the center line, each facing its lane
+# A moved center table stands a crossing channel west of its coefficient table,
+# so that nets between the lane bands cross the center line beside the tables.
 set center [expr { ($core_ly + $core_uy) / 2.0 }]
 set half_gap [expr { $floorplan(back_gap) / 2.0 }]
 foreach lane $design(lanes) {
@@ -138,7 +140,7 @@ foreach lane $design(lanes) {
   }
   if { $moved_unit != "" } {
     set moved [dict get $lane_macros $lane $moved_unit]
-    set x [expr { $x - $floorplan(channel) - [width_of $moved] }]
+    set x [expr { $x - $floorplan(crossing_channel) - [width_of $moved] }]
     if { $lane == 0 } {
       place_lane_macro $moved $x [expr { $center - $half_gap - [height_of $moved] }] R0
     } else {

@@ -15,14 +15,12 @@ set ::clock_tree_built 1
 flow_read_sdc
 set_propagated_clock [all_clocks]
 
-# Cross the center-line tables on TopMetal1
-# The coefficient and center tables on the center line block Metal1 to Metal4 from
-# x = 428 um to the east core edge, and Metal5 is horizontal, so nets between the
-# lane bands have no vertical way there: TopMetal1 is opened over those tables
-# alone and keeps only its supply straps elsewhere. Half its capacity there is held
-# back, because the router left shorts between neighboring TopMetal1 wires where
-# the crossing nets crowded. The clock taps keep every tree branch inside
-# its band.
+# Keep signals off TopMetal1
+# Nets between the lane bands cross the center line in the crossing channel and
+# west of the center tables on Metal2 and Metal4. TopMetal1 is adjusted to no
+# capacity over the inner macros and elsewhere, so that only what the router
+# finds at the regions' edges and the antenna jumpers use it. The clock taps keep
+# every tree branch inside its band.
 set_routing_layers -signal $route(layers) -clock $route(clock_layers)
 flow_open_over_inner_macros $route(crossing_layer) $floorplan(halo) $route(crossing_adjustment)
 

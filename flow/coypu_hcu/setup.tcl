@@ -19,6 +19,7 @@ set floorplan(channel) 25.0
 set floorplan(halo) 13.0
 set floorplan(back_gap) 3.78
 set floorplan(min_free_edge) 100.0
+set floorplan(crossing_channel) 250.0
 
 # Pin plan
 set pins(west_south) {hit0_valid hit0_data[*]}
@@ -51,6 +52,8 @@ set extraction(vias) {Via1 Via2 Via3 Via4 TopVia1}
 set extraction(scale) {slow 1.12 typical 1.0 fast 0.88}
 
 # Placement
+# Each stage's setup margin covers the largest optimism of its near-critical
+# endpoints on run R24's routed layout before the ECO (runs/setup_margin.rst).
 set place(density) 0.55
 set place(pad) 1
 set place(port_register_gap) 4.0
@@ -69,11 +72,11 @@ set cts(macro_lead) 0.1
 set cts(macro_tolerance) 0.05
 
 # Repair after the tree
-set repair(setup_margin) 0.2
+set repair(setup_margin) 0.45
 set repair(hold_margin) 0.1
 
 # Global route
-set route(setup_margin) 0.1
+set route(setup_margin) 0.3
 set route(antenna_margin) 10
 set route(end_iteration) 40
 set route(antenna_rounds) 3
@@ -87,7 +90,7 @@ set eco(route_attempts) 3
 set route(layers) Metal2-TopMetal1
 set route(clock_layers) Metal2-Metal5
 set route(crossing_layer) TopMetal1
-set route(crossing_adjustment) 0.5
+set route(crossing_adjustment) 1.0
 set route(macro_obstruction_inset) 1.0
 set cts(tap_offset) 30.0
 set cts(gate_master) sg13g2_slgcp_*
