@@ -48,6 +48,11 @@ set ::clock_tree_built 1
 flow_read_sdc
 set_propagated_clock [all_clocks]
 
+# Read the parasitics again after the constraints
+# The timer keeps the nets reduced as they were when the SPEF was read, so the
+# output loads that the constraints set would otherwise be counted twice.
+read_spef -corner $corner [dict get $parasitics $corner]
+
 # Write the corner's timing model and parasitics
 write_timing_model -library_name coypu_hcu_$corner $view_dir/coypu_hcu_$corner.lib
 file copy -force [dict get $parasitics $corner] $view_dir/coypu_hcu_$corner.spef
