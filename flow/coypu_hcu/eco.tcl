@@ -45,7 +45,7 @@ proc eco_format { mode figures } {
 # Tell whether a mode's figures are clean
 proc eco_clean { figures } {
   dict with figures {
-    return [expr { $setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 }]
+    return [expr { $setup >= 0 && $hold >= $::eco(hold_floor) && $slew == 0 && $capacitance == 0 && $fanout == 0 }]
   }
 }
 
