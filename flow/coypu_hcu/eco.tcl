@@ -171,6 +171,38 @@ proc eco_repair { round } {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
   }
 
+  # Delay each pin that hold leaves under the floor on this round's extraction
+  # repair_timing judges a pin again on the estimate of the nets it has changed,
+  # and in run R26 it took a macro data input at +0.003 ns for +0.061 ns and left
+  # it. A hold cell goes in front of each such pin whose setup can take it.
+  set hold_cell [lindex $platform(hold_cells) 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $eco(hold_floor) -group_path_count 10000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend short [get_property $path endpoint] [get_property $path slack]
+  }
+  set delayed 0
+  foreach {pin slack} $short {
+    set pin_name [get_full_name $pin]
+    set iterm [$block findITerm $pin_name]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if { $setup_path == "" || [get_property $setup_path slack] < $eco(hold_cell_setup) } {
+      puts "eco: hold [format %.3f $slack] ns at $pin_name left to repair_timing, too little setup"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name eco${round}_hold_$delayed
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name $name -net_name ${name}_net
+    puts "eco: hold [format %.3f $slack] ns at $pin_name, $hold_cell $name put in front"
+    incr delayed
+  }
+  puts "eco: round $round put $delayed hold cells in front of pins under the hold floor"
+
   # Repair slew, capacitance and fanout with the test controls free
   flow_repair_design $route(slew_margin) $route(cap_margin)
 

@@ -88,6 +88,7 @@ set eco(hold_margin) 0.05
 # A round is clean only with this much hold left. In run R26 a round repaired
 # hold to 0.05 ns on its estimate, and the next extraction read 0.003 ns.
 set eco(hold_floor) 0.02
+set eco(hold_cell_setup) 0.5
 set eco(route_iterations) 20
 set eco(route_attempts) 3
 set route(layers) Metal2-TopMetal1
