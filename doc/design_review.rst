@@ -112,3 +112,48 @@ The plan was reviewed against the requirements before any design work, by workin
      - serious
      - ``MIN_COUNT`` (reset 256): channels with fewer counts get uniform centers.
      - ``rebuild`` (both sides of the limit)
+
+Crossing channel
+----------------
+
+The floorplan's crossing channel between each second center table and its coefficient table (Floorplan, Crossing between the lane bands) was reviewed in the same way, from the requirements and the plan alone, before the run that signs it off. The review found no fault in the macro coordinates, the pin plan, the stage budgets, the utilization of the lane bands or the power grid over the moved macros. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan said that the cut rows leave no rows in the channels, which holds for the 25 um channels of the outer rows but not for the crossing channel, whose 224 um of rows are meant to hold the shared logic.
+     - minor
+     - The plan names the two kinds of channel apart and gives the crossing channel's row width.
+     - The CI floorplan check of halos and of the soft blockages in the outer rows' channels; rows in the crossing channel are not checked
+   * - C2
+     - The plan said that the west opening keeps 180 um, but it shrinks from 405 um, and the center line's 430 um of free room stays the same: the channel moves tracks (about 1,075 in all) from the west opening to the tables and adds none. The crossing nets were counted on R20's placement only.
+     - minor
+     - The plan states the move and the tracks before and after, and gives the count on R24's placement too (557 nets).
+     - Runs R23 to R25, global route usage and overflow
+   * - C3
+     - R24 changed the channel and TopMetal1 at once, and only its global route was reported, so neither change was shown alone or after routing.
+     - minor
+     - R25 ran the 250 um channel with TopMetal1 open, and R24 was routed and extracted before the floorplan was accepted.
+     - Runs R24 (routed, +0.039 ns before the ECO) and R25
+   * - C4
+     - The lane 0 histogram fills the southwest corner, so no row lies within 232 um of the clock pin, and the wire to the root buffer must run over the histogram or in the die margin.
+     - minor
+     - No change. The root buffer is legalized into the first row above the histogram's halo, at (20.16, 264.60) um in R20, 242 um above the pin, and the route of that wire was not examined. The tree is judged by the insertion and skew limits on the final layout. This predates the channel.
+     - Own clock check on the final layout, sign-off's clock checks
+   * - C5
+     - The taps stand in the west opening, 30 um from the center line and level with the second center tables, so every branch into the channel and east of it first drops below the table. The clock gates stand beside the taps, over 440 um from the shared logic in the channel.
+     - minor
+     - No change in this revision. The trial's tree read a skew of 0.383 ns at global route (R24), under the 0.6 ns limit, and the final layout is measured.
+     - Own clock check on the tree and the final layout
+   * - C6
+     - The read-path budget credited an SRAM clock lead of up to 0.2 ns while the clock plan builds about 0.1 ns, and the lead against the register mean also costs the macros' address and write inputs the same amount.
+     - minor
+     - The budget row gives the lead as built (0.1 ns) and says that the inputs lose it.
+     - Sign-off's setup and hold on every macro pin

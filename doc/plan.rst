@@ -153,7 +153,7 @@ Each figure is at the slow corner with the 5 % derate, and with the scan flip-fl
    * - logic in one core stage
      - (8.695 - 0.26 - 0.5 - 0.34) / 1.05 - 0.1 = 7.1 ns
    * - SRAM read to flip-flop
-     - 8.695 - 0.26 - 6.70 x 1.05 - 0.34 = 1.06 ns of wire, plus the SRAM clock's lead of up to 0.2 ns
+     - 8.695 - 0.26 - 6.70 x 1.05 - 0.34 = 1.06 ns of wire, plus the SRAM clock's lead over the register mean (0.1 ns as built), which the macro's address and write inputs lose
    * - SRAM input hold
      - 0.85 to 1.05 ns at the slow corner, met by delay cells on the macro inputs
    * - histogram loop
@@ -192,18 +192,18 @@ The outline is a rectangle of 1.3:1 whose core holds the standard cells and macr
    * - utilization at the floorplan
      - 52.0 %
 
-Lane 0 occupies the south half and lane 1 the north half, as mirror images about the horizontal center line, with data flowing from west to east. Each lane's histogram and first center table form a row along the lane's outer core edge, starting at the west core edge, with a 25 um channel between them. The row with both center tables would be 1,569 um long and leave only about 62 um of the outer edge free, less than the 100 um that the north and south pins need, so each lane's second center table stands on the center line instead, west of its coefficient table. The two coefficient tables sit back to back on the center line at the east end, each facing its lane. Every macro's pins are on its bottom edge and face the lane's logic, so the south row and the north center-line macros are mirrored about X. Each macro has a 13 um halo. Rows are cut under the halos, which leaves no rows in the channels.
+Lane 0 occupies the south half and lane 1 the north half, as mirror images about the horizontal center line, with data flowing from west to east. Each lane's histogram and first center table form a row along the lane's outer core edge, starting at the west core edge, with a 25 um channel between them. The row with both center tables would be 1,569 um long and leave only about 62 um of the outer edge free, less than the 100 um that the north and south pins need, so each lane's second center table stands on the center line instead, west of its coefficient table. The two coefficient tables sit back to back on the center line at the east end, each facing its lane. Every macro's pins are on its bottom edge and face the lane's logic, so the south row and the north center-line macros are mirrored about X. Each macro has a 13 um halo. Rows are cut under the halos, which leaves no rows in the 25 um channels of the outer rows.
 
 The hit inputs enter on the west edge and the outputs leave on the east edge, each lane within its own half. The AHB ports, ``hclk``, ``hresetn`` and ``irq`` are on the free east end of the north edge, and ``rst_n``, ``test_mode`` and the scan ports on the free east end of the south edge. ``clk`` enters at the southwest corner. The placement stage pulls the hit and output registers and their port buffers to their pins, because the output budget leaves only about 1.7 ns after the clock's insertion delay.
 
 Crossing between the lane bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM blocks Metal1 to Metal4, and Metal5 runs horizontally, so the center-line macros form a wall that no vertical signal layer crosses. Signals that join the two lane bands need a way around it. The shared logic (rebuild engine, register file, bridge) serves both lanes: the coefficient write data goes to both coefficient tables, the rebuild engine reads both histograms and writes all four center tables, and the bridge's read mux collects the readback of every table. On the placement of run R20, 544 nets had pins more than 10 um on both sides of the center line. 284 of them had every pin east of x = 855 um, over the coefficient tables, 93 every pin west of the wall, and 167 spanned both.
+Every SRAM blocks Metal1 to Metal4, and Metal5 runs horizontally, so the center-line macros form a wall that no vertical signal layer crosses. Signals that join the two lane bands need a way around it. The shared logic (rebuild engine, register file, bridge) serves both lanes: the coefficient write data goes to both coefficient tables, the rebuild engine reads both histograms and writes all four center tables, and the bridge's read mux collects the readback of every table. On the placement of run R20, 544 nets had pins more than 10 um on both sides of the center line. 284 of them had every pin east of x = 855 um, over the coefficient tables, 93 every pin west of the wall, and 167 spanned both. The placement of run R24 gave 557, 269, 73 and 215.
 
-Up to run R21, the second center tables stood 25 um west of the coefficient tables, so the wall ran from x = 425 um to the east core edge, with only that 25 um channel through it. Global routing then detoured the crossing nets around the west end of the wall or took them over the inner macros on TopMetal1 (19,260 um of TopMetal1 signal wire in R21). Before repair, R20's global route read -13.1 ns and 3.35 m of wire, and the first repair round inserted 738 buffers.
+Up to run R21, the second center tables stood 25 um west of the coefficient tables, so the wall ran from x = 425 um to the east core edge, with a 405 um opening west of it and only that 25 um channel through it. Global routing then detoured the crossing nets around the west end of the wall or took them over the inner macros on TopMetal1 (19,260 um of TopMetal1 signal wire in R21). Before repair, R20's global route read -13.1 ns and 3.35 m of wire, and its first repair round inserted 738 buffers.
 
-The floorplan therefore opens a crossing channel of 250 um (``floorplan(crossing_channel)``) between each second center table and its coefficient table, and moves the second center tables west to make room (x = 200 to 617 um). The west opening between the core edge and the second center tables keeps 180 um. Metal2 and Metal4 run vertically at a 0.48 um pitch, and the global route keeps 35 % of Metal2 and 85 % of Metal4, so the channel gives about 620 vertical tracks for the roughly 450 nets that join the bands east of the west opening, and the west opening about 450 tracks. The placer fills the channel with the shared logic that serves both bands, since its nets pull it there. With both ways open, TopMetal1 keeps no global-routing capacity over the inner macros (``route(crossing_adjustment)`` 1.0), so signals route on Metal2 to Metal5 as planned, and the Metal4 obstruction over the center-line macros stays.
+The center line has 430 um free beside its four macros in either arrangement, because the core width is fixed. The floorplan moves that room to where the crossing nets are: each second center table stands 250 um west of its coefficient table (``floorplan(crossing_channel)``, x = 200 to 617 um), and the opening west of the second center tables shrinks to 180 um. Metal2 and Metal4 run vertically at a 0.48 um pitch, and the global route keeps 35 % of Metal2 and 85 % of Metal4, so the channel gives about 625 vertical tracks and the west opening about 450, against the 1,075 of both before. The nets over the coefficient tables still run to the channel's east edge at x = 867 um, but they find 625 tracks there instead of 63. The channel keeps 224 um of rows between the tables' halos, unlike the 25 um channels of the outer rows, and the placer fills it with the shared logic, since its nets pull it there. With the channel open, TopMetal1 gets no global-routing capacity for signals (``route(crossing_adjustment)`` 1.0), so signals route on Metal2 to Metal5 as planned, apart from what the router finds at the edges of the adjusted regions. The Metal4 obstruction over the center-line macros stays.
 
 .. list-table:: Crossing trials at global route, against run R20
    :header-rows: 1
@@ -212,32 +212,44 @@ The floorplan therefore opens a crossing channel of 250 um (``floorplan(crossing
      - R20
      - R23: channel 150 um, TopMetal1 open
      - R24: channel 250 um, TopMetal1 closed
+     - R25: channel 250 um, TopMetal1 open
    * - setup before repair
      - -13.091 ns
      - -8.727 ns
      - -5.406 ns
+     - -7.505 ns
    * - buffers in the first repair round
      - 738
      - 493
      - 346
+     - 320
    * - global route wire length
      - 3.349 m
      - 2.743 m
      - 2.663 m
+     - 2.613 m
    * - setup after the last round
      - +0.101 ns
      - -0.099 ns
      - +0.100 ns
-   * - hold buffers at global route
-     - 76
-     - 27
-     - 24
+     - +0.101 ns
    * - overflow
      - 0
      - 0
      - 0
+     - 0
+   * - routed TopMetal1 signal wire
+     - 19,099 um
+     - not routed
+     - 3,255 um
+     - not routed
+   * - extracted setup before the ECO
+     - -0.071 ns
+     - not routed
+     - +0.039 ns
+     - not routed
 
-Both trials (runs R23 and R24) ran with 4 threads from the same netlist and settings as R20, apart from the channel and the TopMetal1 adjustment.
+The trials ran from the same netlist and settings as R20, apart from the channel and the TopMetal1 adjustment. On the crossing nets, the global-route estimate read the extracted capacitance 4 % light on both floorplans (median 0.958 on R20 and 0.959 on R24), and R24's nets were 23 % shorter (median 650 um against 846 um).
 
 Power grid
 ----------
@@ -293,7 +305,31 @@ With these values the global-route database of run R16 reads a worst setup slack
 Timing closure
 --------------
 
-Setup is repaired at the slow corner and hold at the slow and fast corners at every stage, each against its own estimate: placement with a margin of 0.1 ns on ideal clocks, the built tree with 0.2 ns once the constraints are read again, and global route with 0.1 ns in two rounds, each round rerouting what it buffered. Global route also loads the typical corner, whose Liberty gives the SRAM inputs their tightest slew limit, and lifts the case analysis on ``scan_en`` and ``test_mode`` while slew, capacitance and fanout are repaired, so that the scan-enable tree is buffered for shift.
+Setup is repaired at the slow corner and hold at the slow and fast corners at every stage, each against its own estimate: placement on ideal clocks, the built tree once the constraints are read again, and global route in two rounds, each round rerouting what it buffered. Global route also loads the typical corner, whose Liberty gives the SRAM inputs their tightest slew limit, and lifts the case analysis on ``scan_en`` and ``test_mode`` while slew, capacitance and fanout are repaired, so that the scan-enable tree is buffered for shift.
+
+Each stage's setup margin is derived from the routed, filled layout before the ECO (``6_1_finish.odb``), extracted with the kit's rules and the slow corner's capacitance scale. For every endpoint, the optimism of a stage is its slack at that stage minus its slack after extraction. The least margin of a stage is the smallest one that keeps every endpoint that fails after extraction below it at that stage. ``make check-margin`` gives both for every stage, explains the most optimistic near-critical endpoints (those within 0.5 ns of the stage's worst) net by net, and fails if an endpoint that met the flow's margin at a stage fails after extraction.
+
+.. list-table:: Stage margins (ns)
+   :header-rows: 1
+
+   * - Stage
+     - R20: least margin, largest near-critical optimism
+     - R24: least margin, largest near-critical optimism
+     - Flow margin
+   * - placement
+     - 0.717, 0.330
+     - none needed, 0.054
+     - 0.1
+   * - clock tree, after repair
+     - 1.024, 0.385
+     - none needed, 0.441
+     - 0.45
+   * - global route
+     - 0.263, 0.333
+     - none needed, 0.292
+     - 0.3
+
+On R20, one endpoint (``u_bridge.response_data[8]/D``) met the global-route margin of 0.1 ns and failed after extraction (-0.071 ns). Its optimism came from a net of the bridge's read mux that a ``sg13g2_nand2_1`` drove 1.2 mm around the center-line wall, where extraction gave 17 % more capacitance than the estimate and the weak driver turned that into 0.29 ns. The crossing channel removes that detour. On R24, the first layout with the channel, no endpoint failed after extraction, so each flow margin covers the largest optimism of the stage's near-critical endpoints on R24, rounded up. The margins were derived on R24 and are judged by the check on every later layout (run records R23 to R25, and the setup margin record).
 
 The ECO on the routed database works in rounds. Each round saves the layout, extracts it with the kit's rules in a session of its own and times both modes at every corner, the shift mode with its own constraints in a second session. A round that is not clean repairs electrical limits, setup (margin 0.05 ns) and hold (margin 0.05 ns), legalizes only the new and resized cells, removes the wires of every net whose pins changed and routes them again. The loop ends when both modes are clean or after four repair rounds.
 

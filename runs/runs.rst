@@ -126,3 +126,35 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 33,211 placed
+   * - R22
+     - hand-off views of R20's layout in both modes, compared with flat timing and the layout; worst paths read
+     - +0.105
+     - 0
+     - +0.023 worst (fast)
+     - 0
+     - not run
+     - 33,211 placed
+   * - R23
+     - global route, crossing channel 150 um, TopMetal1 open
+     - -0.099
+     -
+     -
+     - 0
+     - not routed
+     -
+   * - R24
+     - routed and filled, crossing channel 250 um, TopMetal1 closed; stage margins derived
+     - +0.039 extracted before the ECO (+0.100 at global route)
+     - 0
+     - +0.224 / +0.100 at global route
+     - 0
+     - 0 router markers
+     -
+   * - R25
+     - global route, crossing channel 250 um, TopMetal1 open
+     - +0.101
+     -
+     -
+     - 0
+     - not routed
+     -
