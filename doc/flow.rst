@@ -20,7 +20,7 @@ Every stage script sources ``flow/lib/flow.tcl`` and then the block's ``setup.tc
    "``flow_repair_design``", "Runs ``repair_design`` with the case analysis on ``scan_en`` and ``test_mode`` lifted, so that the trees of the test controls are buffered too."
    "``flow_repair_hold``", "Repairs hold with the set-up's hold cells alone. The other buffers and delay cells are made dont-use for the call."
    "``flow_read_parasitics``", "Extracts a saved database with the kit's rules in a separate session (``flow/lib/extract.tcl``), scales the nominal capacitance per corner and reads it. Sign-off's SPEF is read instead when it is newer than the database."
-   "``flow_open_over_inner_macros``", "Opens one layer to the global router only above the macros that stand away from the south and north core edges."
+   "``flow_open_over_inner_macros``", "Closes one layer to the global router everywhere except above the macros that stand away from the south and north core edges, where it gets the adjustment you name. With 1.0 there too, as this block sets it, the layer is closed to signals apart from what the router finds at the regions' edges."
    "``flow/lib/extract.tcl``", "Extraction session. It never runs in a session that saves, because extraction drops the router's patches from the database in memory."
    "``flow/lib/checks.tcl``", "``make ci-checks`` on a placed database: unmatched constraints, unconstrained endpoints, fixed macros inside the core on the manufacturing grid without overlap, placement legality after detailed placement, supply pins and grid connection."
    "``flow/lib/picture.tcl``", "``make picture``, the placement picture without the supply grid."
@@ -67,7 +67,7 @@ The targets run in this order, and each depends on the database of the one befor
    "``place``", "``place.tcl``", "``3_place.odb``", "port registers pulled to their pins, tie cells, ``repair_design``, setup repair with ``place(setup_margin)`` on ideal clocks, legalization", "21 s"
    "``cts``", "``clock.tcl``", "``4_1_cts.odb``", "trunk and lane-band taps, trees below the taps, tap balance, SRAM clock lead", "1 min 30 s"
    "``cts-repair``", "``clock_repair.tcl``, ``shift_hold.tcl``", "``4_2_cts_repair.odb``, ``4_cts.odb``", "setup with ``repair(setup_margin)`` and hold at the slow and fast corners, then hold in the shift mode", "41 s"
-   "``global-route``", "``global_route.tcl``", "``5_1_grt.odb``", "TopMetal1 over the inner macros, two repair rounds with ``route(setup_margin)``, hold, antennas", "4 min 41 s"
+   "``global-route``", "``global_route.tcl``", "``5_1_grt.odb``", "TopMetal1 closed to signals and Metal4 blocked over the inner macros, two repair rounds with ``route(setup_margin)``, hold, antennas", "4 min 41 s"
    "``route``", "``route.tcl``", "``5_2_route.odb``, ``reports/5_2_route_drc.rpt``", "detailed route and up to three antenna rounds", "10 min 2 s"
    "``finish``", "``finish.tcl``, ``stream.py``", "``6_1_finish.odb``, ``.def``, ``.gds``", "fill cells, supply connections, first stream", "8 s"
    "``eco``", "``eco.tcl``, ``stream.py``", "``6_final.odb``, ``.def``, ``.gds``", "up to four repair rounds, each timed on a fresh extraction in both modes at every corner, then the final fill", "6 min"
@@ -108,7 +108,7 @@ Starting a new block
 #. Copy ``flow/coypu_hcu`` to a folder named after your block. Keep ``flow/lib`` and ``flow/scripts`` shared.
 #. In the Makefile, replace the folder in every stamp and recipe, the top name ``coypu_hcu``, ``MACROS`` and ``SDC``. The top name also appears in ``flow/synth.tcl`` (with the macro count of ``select -assert-count`` and the ABC delay target of 8695 ps) and in ``TOP`` of ``flow/scripts/stream.py``.
 #. Change ``setup.tcl`` first: the design names and macro paths, the outline (utilization, aspect ratio, margin), the macro rows and halos, the pin plan, the grid pitches and the stage margins.
-#. Then rework the scripts whose structure belongs to Coypu-HCU. ``floorplan.tcl`` places one macro row per lane and the tables on the center line, ``clock.tcl`` builds the trunk and the lane-band taps around that wall, ``global_route.tcl`` and ``eco.tcl`` open TopMetal1 over the inner macros and block Metal4 over them, ``scan.tcl`` stitches seven ``clk`` chains and one ``hclk`` chain, and ``place.tcl`` pulls the registers of the ``hit*`` and ``out*`` ports.
+#. Then rework the scripts whose structure belongs to Coypu-HCU. ``floorplan.tcl`` places one macro row per lane and the tables on the center line, ``clock.tcl`` builds the trunk and the lane-band taps around that wall, ``global_route.tcl`` and ``eco.tcl`` set the TopMetal1 capacity over the inner macros (closed to signals here, through ``route(crossing_adjustment)``) and block Metal4 over them, ``scan.tcl`` stitches seven ``clk`` chains and one ``hclk`` chain, and ``place.tcl`` pulls the registers of the ``hit*`` and ``out*`` ports.
 #. Keep the copied ``wire_rc.tcl`` until your block has a routed layout, then fit new values as the next section describes.
 #. Copy and adjust the project checks. They source ``flow/coypu_hcu/setup.tcl`` and hold this block's limits and chain plan.
 
