@@ -162,15 +162,19 @@ Before the calibration, the platform's values read R16's global-route database a
    "C, global-route estimate over extraction, nets under 2 fF", "", "2.089", "", "none"
    "C, global-route estimate over extraction, nets of 20 to 50 fF", "", "1.102", "", "none"
 
-On R20's layout before the ECO one endpoint failed after extraction (``u_bridge.response_data[8]/D`` at -0.071 ns), and the ECO's first round repaired it to a worst slack of +0.105 ns (runs R19 and R20). Against the final layout, which the margin check read until run R21, no endpoint failed, so the check passed with nothing to judge. In run R18, on R16's layout before the calibration, the same check had failed because 11 endpoints met the global-route margin, then 0.05 ns, and failed after extraction, the worst (``u_datapath.u_lane0.read_offset[14]/D``) at +0.229 ns on the global route and -0.631 ns after extraction. The calibration and a global-route margin of 0.1 ns followed in run R19. The margins against ``6_1_finish.odb`` are pending.
+In run R18, on R16's layout before the calibration, the check (then against the final layout) failed because 11 endpoints met the global-route margin, then 0.05 ns, and failed after extraction, the worst (``u_datapath.u_lane0.read_offset[14]/D``) at +0.229 ns on the global route and -0.631 ns after extraction. The calibration and a global-route margin of 0.1 ns followed in run R19.
 
-.. csv-table:: Stage setup margins against 6_1_finish.odb
-   :header: "Stage", "Margin in setup.tcl (ns)", "Least margin (ns)", "Met it, fail after extraction", "Optimism near critical, median / 95 % / largest (ns)"
-   :widths: 16, 18, 22, 20, 24
+The check in its present form, against the layout before the ECO, was first run on R20's layout. One endpoint (``u_bridge.response_data[8]/D``) met the global-route margin of 0.1 ns with +0.262 ns and failed after extraction with -0.071 ns. Its optimism of 0.333 ns came mostly from one net of the bridge's read mux, which a ``sg13g2_nand2_1`` drove 1.2 mm around the center-line macros, with 17 % more extracted capacitance than the estimate. The crossing channel (runs R23 to R25) removed that detour, and on R24's layout no endpoint failed after extraction. The margins of ``setup.tcl`` were then set to cover the largest near-critical optimism of each stage on R24 and judged on the layout of the next whole run.
 
-   "placement", "0.1", "pending, see the record *Setup margin per stage*", "pending", "pending"
-   "clock tree", "0.2", "pending, see the record", "pending", "pending"
-   "global route", "0.1", "pending, see the record", "pending", "pending"
+.. csv-table:: Stage setup margins against the routed layout before the ECO (ns)
+   :header: "Stage", "R20: least margin, largest optimism", "R24: least margin, largest optimism", "Margin in setup.tcl", "R26: largest optimism, endpoints that met the margin and fail"
+   :widths: 14, 22, 22, 14, 28
+
+   "placement", "0.717, 0.330", "none needed, 0.054", "0.1", "-0.192, 0"
+   "clock tree", "1.024, 0.385", "none needed, 0.441", "0.45", "+0.092, 0"
+   "global route", "0.263, 0.333", "none needed, 0.292", "0.3", "+0.300, 0"
+
+On R26, the first layout built with these margins, the routed layout read +0.426 ns after extraction before the ECO and the check passed. Its largest optimism at global route equals the margin, and it again lies on a net of the read mux, so a block whose crossing nets are longer needs a larger global-route margin. The record *Setup margin per stage* gives the figures of the latest layout.
 
 Own checks
 ----------
@@ -199,4 +203,4 @@ Known gaps
 - No stamp lists ``flow/lib/extract.tcl`` or the kit's files. The set-up stamp holds the path ``PDK_ROOT``, not the kit's content.
 - ``flow_read_parasitics`` reads sign-off's SPEF from ``build/signoff/full`` whenever it is newer than the database, whichever ``FLOW`` folder the database is in.
 - There is no make target for the fit. The extraction and ``calibrate_rc.py`` are run by hand as shown above, and the header that ``calibrate_rc.py`` writes always names Coypu-HCU.
-- A stage's derived margin rests on the endpoints that fail after extraction before the ECO. R20's layout had one (runs R19 and R20). A layout with none derives no least margin (the check reports none needed), so read the optimism of the near-critical endpoints as well.
+- A stage's least margin rests on the endpoints that fail after extraction before the ECO. R20's layout had one. A layout with none derives no least margin (the check reports none needed), so the margins of ``setup.tcl`` rest on the largest near-critical optimism of R24 instead, and R26's largest optimism at global route equalled its margin.

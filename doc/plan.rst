@@ -331,7 +331,7 @@ Each stage's setup margin is derived from the routed, filled layout before the E
 
 On R20, one endpoint (``u_bridge.response_data[8]/D``) met the global-route margin of 0.1 ns and failed after extraction (-0.071 ns). Its optimism came from a net of the bridge's read mux that a ``sg13g2_nand2_1`` drove 1.2 mm around the center-line wall, where extraction gave 17 % more capacitance than the estimate and the weak driver turned that into 0.29 ns. The crossing channel removes that detour. On R24, the first layout with the channel, no endpoint failed after extraction, so each flow margin covers the largest optimism of the stage's near-critical endpoints on R24, rounded up. The margins were derived on R24 and are judged by the check on every later layout (run records R23 to R25, and the setup margin record).
 
-The ECO on the routed database works in rounds. Each round saves the layout, extracts it with the kit's rules in a session of its own and times both modes at every corner, the shift mode with its own constraints in a second session. A round that is not clean repairs electrical limits, setup (margin 0.05 ns) and hold (margin 0.05 ns), legalizes only the new and resized cells, removes the wires of every net whose pins changed and routes them again. The loop ends when both modes are clean or after four repair rounds.
+The ECO on the routed database works in rounds. Each round saves the layout, extracts it with the kit's rules in a session of its own and times both modes at every corner, the shift mode with its own constraints in a second session. A round is clean when both modes have no setup miss, no electrical miss and at least 0.02 ns of hold left (``eco(hold_floor)``). A round that is not clean first puts a hold cell (``sg13g2_dlygate4sd1_1``) in front of every pin whose extracted hold is under that floor and whose setup slack is at least 0.5 ns, because repair_timing judges a pin again on its own estimate of the nets it has changed and can take a pin under the floor for one above it (run R26). It then repairs electrical limits, setup (margin 0.05 ns) and hold (margin 0.05 ns), legalizes only the new and resized cells, removes the wires of every net whose pins changed and routes them again. The loop ends when a round is clean or after four repair rounds.
 
 RTL freeze
 ----------
