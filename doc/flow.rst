@@ -1,7 +1,7 @@
 Coypu-HCU flow
 ==============
 
-The flow takes a block of the concentrator from RTL to a routed, filled GDS on IHP SG13G2 with Yosys and OpenROAD, one make target per stage. It is built in two layers. ``flow/lib`` holds what any block can use as it stands, and ``flow/coypu_hcu`` holds this block's settings and one script per stage. The Python helpers in ``flow/scripts`` build the technology set-up and serve the stages, and ``flow/checks`` holds the project's checks. Run R20 built the Coypu-HCU layout with this flow from an empty build folder in 58 minutes on 8 threads, and run R21 signed it off. You run the targets from the repository root with the tools that the README lists.
+The flow takes a block of the concentrator from RTL to a routed, filled GDS on IHP SG13G2 with Yosys and OpenROAD, one make target per stage. It is built in two layers. ``flow/lib`` holds what any block can use as it stands, and ``flow/coypu_hcu`` holds this block's settings and one script per stage. The Python helpers in ``flow/scripts`` build the technology set-up and serve the stages, and ``flow/checks`` holds the project's checks. Run R27 built the Coypu-HCU layout of release 1.0 with this flow from an empty build folder in 73 minutes on 8 threads, sign-off and own checks included (R26 took 65 minutes with the machine to itself), and run R28 ran the release sign-off on it. You run the targets from the repository root with the tools that the README lists.
 
 Library and block folder
 ------------------------

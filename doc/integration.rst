@@ -1,7 +1,7 @@
 Coypu-HCU integration
 =====================
 
-Coypu-HCU goes into the concentrator chip as one hard block, ``coypu_hcu``, on IHP SG13G2. It has its own clock trees, supply grid and scan chains, and it contains eight SRAM macros. The interface document (Coypu-HCU interface) specifies what the ports do. The figures in this guide come from the final layout of run R20, from the sign-off run R21 on that layout (SIGNOFF PASS), from the views that ``make views`` wrote after R21 on the same layout (the R21 views), or from a measurement on R20's layout that the table names.
+Coypu-HCU goes into the concentrator chip as one hard block, ``coypu_hcu``, on IHP SG13G2. It has its own clock trees, supply grid and scan chains, and it contains eight SRAM macros. The interface document (Coypu-HCU interface) specifies what the ports do. The figures in this guide come from run R27, which ran ``make signoff`` from an empty build folder on commit beb9862 and ended with SIGNOFF PASS. Each table names its source, which is the final layout of that run (R27 layout), its sign-off run (R27 sign-off), the views that it wrote from that layout (R27 views) or a measurement on the R27 layout.
 
 Views
 -----
@@ -17,12 +17,10 @@ Views
    ``coypu_hcu.lef``             abstract: outline, signal and supply pins, one obstruction over the whole block on Metal1 to TopMetal1
    ``coypu_hcu.v``               netlist of the layout, without fill cells and without supply connections
    ``coypu_hcu_CORNER.lib``      timing model of the functional mode at one corner (``slow``, ``typical``, ``fast``)
-   ``coypu_hcu_CORNER.spef``     parasitics of one corner, the extraction that sign-off timed
+   ``coypu_hcu_CORNER.spef``     parasitics of one corner, the flow's extraction of the final layout
    ``coypu_hcu.func.sdc``        functional constraints as applied to the final layout
    ``coypu_hcu.shift.sdc``       scan shift constraints as applied to the final layout
    ============================  =====================================================================================
-
-The R21 views still hold only the functional constraints, as ``coypu_hcu.sdc``. The two mode files replace it.
 
 .. table:: Corners of the views
 
@@ -34,16 +32,34 @@ The R21 views still hold only the functional constraints, as ``coypu_hcu.sdc``. 
    fast      1.32 V, -40 C    1.32 V, -55 C    nominal rules, capacitance x 0.88
    ========  ===============  ===============  ==============================================
 
-Each model of the R21 views was timed in functional mode on its corner's extracted parasitics, with the block's clock trees propagated and without the ports' driving cells, so your tool applies your own drivers. The setup and hold constraints of an input are single values that do not vary with the slew at the pin. Clock-to-output delays are tables over the output load from 1 fF to 300 fF, and ``clk`` and ``hclk`` carry their minimum and maximum clock tree paths (see Clocks). The models contain no scan shift timing. Time shift mode flat instead, from the netlist, the SPEF and ``coypu_hcu.shift.sdc``.
+Each model of the R27 views was timed in functional mode on its corner's extracted parasitics, with the block's clock trees propagated and without the ports' driving cells, so your tool applies your own drivers. The views session reads the SPEF a second time after the constraints, just before it writes the model. Until run R22 found the fault, the session read it only before the constraints set the 20 fF output loads, so the output tables counted that load twice. Clock-to-output delays are tables over the output load from 1 fF to 300 fF, and ``clk`` and ``hclk`` carry their minimum and maximum clock tree paths (see Clocks). The setup and hold constraints of an input are single values. The models cover only the functional mode. Time shift mode flat instead, from the netlist, the SPEF and ``coypu_hcu.shift.sdc``.
 
-The constraint views use register clock pins inside the block as reference pins for the mean clock arrival. You must therefore read them with the netlist, because the Liberty models do not have those pins. The R21 constraints view contains no ``set_timing_derate``. The 5 % early and late derates on cells and nets are set in ``constraints/common.sdc``, so apply them yourself when you time the block flat.
+The constraint views use register clock pins inside the block as reference pins for the mean clock arrival (``u_datapath.u_rebuild.u_divider.quotient[14]/CLK`` for ``clk`` and ``u_ahb.held_address[3]/CLK`` for ``hclk``). You must therefore read them with the netlist, because the Liberty models do not have those pins. Both constraint views carry the 5 % early and late derates on cells and nets that sign-off applied.
+
+``make compare-views`` times the block flat on each corner's SPEF and each model in a one-instance wrapper with the drivers and loads of ``coypu_hcu.func.sdc``, and it writes ``compare_views.rpt`` beside the views. Both sides count from the port's pin and the clock port's edge, so the port budgets drop out. The 295 pins of the LEF match the layout's block terminals. The table gives the largest difference of each kind over all ports, with its port at the slow corner.
+
+.. table:: Models against flat timing (R27 views, model less flat, ps)
+
+   ===================================  ===========================  ========  ========  =============================
+   Difference                           slow                         typical   fast      At the level above
+   ===================================  ===========================  ========  ========  =============================
+   input setup and recovery, nominal    -40.0 at ``rst_n``           -21.7     -9.8      optimistic
+   input hold and removal, nominal      +28.6 at ``hit1_data[23]``   +15.1     +7.4      pessimistic
+   clock to output, late, nominal       -28.1 at ``out1_data[28]``   -14.7     -7.6      optimistic for setup
+   clock to output, early, nominal      +33.1 at ``scan_out[0]``     +32.9     +30.7     optimistic for hold
+   any check, flat with 5 % derates     -363.8 at ``haddr[15]``      -226.9    -149.9    optimistic
+   ===================================  ===========================  ========  ========  =============================
+
+The input checks of the models hold the data delay of an input without slew, because write_timing_model times the inputs without a driving cell. At the slew that your driver gives, the flat data path is slower. The scan inputs are the exception in hold, where the model is up to 9.1 ps optimistic (``scan_in[3]`` at the slow corner). The early clock-to-output delays are later than flat timing on the hit and scan outputs, so a hold check at the level above reads optimistic by the figure of that row. Keep that much hold margin on the outputs, or time the block flat.
+
+write_timing_model sets the derates aside, so every figure of the models is nominal. A level above that sets the derates of ``constraints/common.sdc`` applies them to the models' delay arcs but not to their check arcs (run R22). If you time with the models, keep the derated differences of the report as margin, which reach the last row's figure on the AHB inputs. The models have no arc for ``htrans[0]``, which the block never reads, nor for ``scan_en`` and ``test_mode``, which the functional constraints hold constant. The falling edge of ``rst_n``, which the block bounds by ``set_max_delay 8.0`` alone, is timed flat and has no arc in the models.
 
 Outline and pins
 ----------------
 
 Each lane's hits enter on the west edge and leave on the east edge within the lane's half. Lane 0 is the south half. The AHB ports and ``hclk`` are at the east end of the north edge, and the resets, test and scan ports are at the east end of the south edge. Signal pins sit at the die edge, so you reach them from outside the outline.
 
-.. table:: Outline (R20 layout)
+.. table:: Outline (R27 layout)
 
    ===========  ===========================================================================
    Figure       Value
@@ -53,7 +69,7 @@ Each lane's hits enter on the west edge and leave on the east edge within the la
    pin shapes   0.20 x 0.72 um on Metal2, 0.72 x 0.20 um on Metal3
    ===========  ===========================================================================
 
-.. table:: Pins (R20 layout, counted in the LEF and in the database, which agree)
+.. table:: Pins (R27 layout, counted in the LEF and in the database, which agree)
 
    ======  =======  ====  =========  ===========================================================================
    Side    Layer    Pins  Min pitch  Ports, pin centers (um)
@@ -67,9 +83,9 @@ Each lane's hits enter on the west edge and leave on the east edge within the la
 Supply pins
 -----------
 
-The supply pins are the block's TopMetal1 straps, and each strap is a pin shape in the LEF. TopMetal2 runs horizontally in the kit, so a TopMetal2 grid crosses all of them and connects to them through TopVia2. Connect every strap, because the IR drop below assumes each one held at the supply. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` inside the block, and ``VSS!`` to ``VSS``.
+The supply pins are the block's TopMetal1 straps. In the LEF each strap is a pin shape over the full die height, with a short shape at each end. TopMetal2 runs horizontally in the kit, so a TopMetal2 grid crosses all of them and connects to them through TopVia2. Connect every strap, because the IR drop below assumes each one held at the supply. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` inside the block, and ``VSS!`` to ``VSS``.
 
-.. table:: Supply straps (R20 layout, LEF and database)
+.. table:: Supply straps (R27 layout, LEF and database)
 
    ===============  =====================================================================
    Property         Value
@@ -85,36 +101,39 @@ The supply pins are the block's TopMetal1 straps, and each strap is a pin shape 
 Layer use
 ---------
 
-The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to you. The SRAMs block Metal1 to Metal4 over their outlines. The four macros on the center line (each lane's second center table and coefficient table) form a wall from x = 425 um to the east core edge. Metal5 is horizontal, so nets between the two lane bands cross this wall vertically on TopMetal1, over the inner macros. Note that some of this wire runs in the margin between the core and the die edge. The LEF obstruction covers TopMetal1 over the whole block, margin included.
+The block routes its signals and clocks on Metal2 to Metal5 and leaves TopMetal2 to you. The SRAMs block Metal1 to Metal4 over their outlines, and Metal5 runs horizontally. The four macros on the center line (each lane's second center table and coefficient table) would therefore close the center line to vertical wire, so each second center table stands 250 um west of its coefficient table, at x = 200 to 617 um. Nets between the two lane bands cross on Metal2 and Metal4, in the channel between the tables (x = 617 to 867 um) and in the 180 um opening west of the second center tables.
 
-.. table:: Layer use (R20 layout, signal wire from R21 sign-off, location measured)
+Global routing gives TopMetal1 no capacity for signals anywhere in the core, over the inner macros or elsewhere. Some signal wire still runs on TopMetal1 where the router finds it at the edges of the adjusted regions and in the margin between the core and the die edge, which the adjustment does not cover. Detailed routing left 2,191 um on TopMetal1, the rerouting after its two antenna repair rounds raised that to 3,282 um, and the ECO rerouted the nets it changed (R27 route log). The LEF obstruction covers TopMetal1 over the whole block, margin included.
+
+.. table:: Layer use (R27 layout, signal wire from R27 sign-off, location measured)
 
    ==========  ==========  ========================================================================  ===========
    Layer       Direction   Use over the block                                                        Signal wire
    ==========  ==========  ========================================================================  ===========
    Metal1      horizontal  cell rails of 0.44 um on each row                                         0 um
-   Metal2      vertical    signals and clock, north and south pins, over SRAMs only at their pins    456,643 um
-   Metal3      horizontal  signals and clock, west and east pins, none over SRAMs                    737,215 um
-   Metal4      vertical    signals and clock, none over SRAMs                                        520,345 um
-   Metal5      horizontal  signals and clock (2,302 um over SRAMs), straps of 2.2 um every 37.8 um
-                           over the rows and every 15.12 um over the SRAMs                           616,201 um
-   TopMetal1   vertical    supply pins and the crossing nets below, no clock wire                    19,260 um
-   TopMetal2   horizontal  nothing drawn (R21, own TopMetal2 check)                                  0 um
+   Metal2      vertical    signals and clock, north and south pins, over SRAMs only at their pins    456,415 um
+   Metal3      horizontal  signals and clock, west and east pins, none over SRAMs                    695,225 um
+   Metal4      vertical    signals and clock, none over SRAMs                                        423,692 um
+   Metal5      horizontal  signals and clock (1,283 um over SRAMs), straps of 2.2 um every 37.8 um
+                           over the rows and every 15.12 um over the SRAMs                           505,278 um
+   TopMetal1   vertical    supply pins and the signal wire below, no clock wire                      3,158 um
+   TopMetal2   horizontal  nothing drawn (R27, own TopMetal2 check)                                  0 um
    ==========  ==========  ========================================================================  ===========
 
-.. table:: TopMetal1 signal wire (R20 layout, measured)
+.. table:: TopMetal1 signal wire (R27 layout, measured)
 
-   ======================================================================  ===========
-   Where                                                                   Wire
-   ======================================================================  ===========
-   center band, x 425.08 to 1651.20 um, y 443.93 to 856.39 um              18,094 um
-   of which directly over the four inner macros                            13,154 um
-   rest of the core                                                        353 um
-   die margin, west (x 4.9 to 18.0 um) and east (x 1651.5 to 1664.6 um)    813 um
-   total, 138 nets in 157 vertical segments                                19,260 um
-   ======================================================================  ===========
+   ======================================================================  ====  ===========
+   Where                                                                   Nets  Wire
+   ======================================================================  ====  ===========
+   die margin, west (x 1.6 to 11.5 um)                                     5     677 um
+   die margin, east (x 1651.5 to 1664.6 um)                                5     689 um
+   beside the west edge of the second center tables (x 195.2 to 198.4 um)  4     716 um
+   over the coefficient tables (x 985.6 to 1336.6 um)                      8     741 um
+   of which directly over the tables' outlines                                   525 um
+   in the channel (x 834.8 um) and at the core's west edge (x 21.3 um)     2     336 um
+   ======================================================================  ====  ===========
 
-The center band spans the inner macros and their halo. The locations were measured in an OpenROAD Python session on ``build/flow/6_final.odb`` that decodes each signal wire by layer and compares it with the macro outlines. Its total matches sign-off's figure.
+Each of these nets has a single vertical segment, and all of them lie between y = 439.3 and 879.1 um, around the band of the inner macros. The locations were measured in an OpenROAD Python session on ``build/flow/6_final.odb`` that decodes each signal wire by layer and compares it with the macro outlines and the core, and they add up to sign-off's figure.
 
 Clocks
 ------
@@ -126,18 +145,18 @@ Clocks
    ==========================================  ============  ============  ============  ==============================================
    Figure                                      slow          typical       fast          Source
    ==========================================  ============  ============  ============  ==============================================
-   ``clk`` mean register arrival               1.907         1.240         0.872         R21 sign-off
-   ``clk`` latest pin, skew                    2.129, 0.408  not run       0.943, 0.148  R21 own clock check, final layout, no derates
-   ``clk`` clock tree path, min and max        1.634, 2.075  1.064, 1.338  0.754, 0.926  R21 views, Liberty, rise
-   ``clk`` pin capacitance                     44.3 fF       42.6 fF       41.3 fF       R21 views, Liberty
-   ``hclk`` mean register arrival              0.502         0.321         0.223         R21 sign-off
-   ``hclk`` latest pin, skew                   0.518, 0.017  not run       0.233, 0.010  R21 own clock check, final layout, no derates
-   ``hclk`` clock tree path, min and max       0.442, 0.471  0.285, 0.307  0.201, 0.218  R21 views, Liberty, rise
-   ``hclk`` pin capacitance                    37.1 fF       36.2 fF       35.7 fF       R21 views, Liberty
-   worst clock slew at a register pin                        71.8 ps                     R21 sign-off
+   ``clk`` mean register arrival               1.965         1.278         0.899         R27 sign-off
+   ``clk`` latest pin, skew                    2.150, 0.391  not run       1.020, 0.210  R27 own clock check, final layout, no derates
+   ``clk`` clock tree path, min and max        1.673, 2.096  1.100, 1.392  0.770, 1.004  R27 views, Liberty, rise
+   ``clk`` pin capacitance                     43.6 fF       42.0 fF       40.8 fF       R27 views, Liberty
+   ``hclk`` mean register arrival              0.502         0.321         0.222         R27 sign-off
+   ``hclk`` latest pin, skew                   0.514, 0.014  not run       0.230, 0.008  R27 own clock check, final layout, no derates
+   ``hclk`` clock tree path, min and max       0.439, 0.465  0.283, 0.302  0.199, 0.215  R27 views, Liberty, rise
+   ``hclk`` pin capacitance                    39.8 fF       38.6 fF       37.7 fF       R27 views, Liberty
+   worst clock slew at a register pin                        86.9 ps                     R27 sign-off
    ==========================================  ============  ============  ============  ==============================================
 
-The clock check reads all register and macro clock pins without derates. The Liberty's clock tree paths were written with the constraints' derates in place.
+The clock check reads all register and macro clock pins without derates. The models' clock tree paths are nominal as well, and they leave out the clock port's driving cell (see Estimates and gaps).
 
 Port budgets
 ------------
@@ -171,7 +190,7 @@ A budget is the delay outside the block. For an input it is your launch, logic a
    derates                   5 % early and late, on cells and nets
    drivers                   ``sg13g2_buf_8`` on ``clk`` and ``hclk``, ``sg13g2_buf_2`` on all other inputs
    loads                     20 fF on each output
-   worst output setup slack  +1.273 ns at slow, ``out1_data[38]`` (R21 sign-off)
+   worst output setup slack  +1.478 ns at slow, ``out0_data[16]`` (R27 sign-off)
    ========================  =====================================================================================
 
 Resets
@@ -191,9 +210,9 @@ Drive ``hresetn`` from a reset that is released synchronously to ``hclk``, becau
 Test mode and scan
 ------------------
 
-Hold ``test_mode`` and ``scan_en`` low in functional operation. During test, ``test_mode`` is high throughout. It bypasses the core reset synchronizer, so the tester drives the core reset directly and must hold it inactive while the chains shift. It also keeps every SRAM disabled and, like ``scan_en``, opens the two clock gates. Both clocks run at 25 MHz in shift. All flip-flops are scan flip-flops, stitched by placement into eight chains. Each chain has one clock, and a ``sg13g2_buf_4`` buffer stands beside each scan pin. No chain ends on the first stage of a synchronizer.
+Hold ``test_mode`` and ``scan_en`` low in functional operation. During test, ``test_mode`` is high throughout. It bypasses the core reset synchronizer, so the tester drives the core reset directly and must hold it inactive while the chains shift. It also keeps every SRAM disabled and, like ``scan_en``, opens the two clock gates. Both clocks run at 25 MHz in shift. All flip-flops are scan flip-flops, stitched by placement into eight chains. Each chain has one clock, and a ``sg13g2_buf_4`` buffer serves each scan pin. On ``scan_en``, ``scan_in[0]`` to ``scan_in[3]`` and ``scan_in[7]``, hold repair put a delay cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer. No chain ends on the first stage of a synchronizer.
 
-.. table:: Scan chains (R20 layout, flow's chain report)
+.. table:: Scan chains (R27 layout, flow's chain report)
 
    ================  ========  ==================================  ==========
    Chain             Clock     Ports                               Flip-flops
@@ -209,12 +228,12 @@ Hold ``test_mode`` and ``scan_en`` low in functional operation. During test, ``t
    =======================  =======================================================================================
    Figure                   Value
    =======================  =======================================================================================
-   tree (R20, measured)     590 buffers with the port buffer: 552 ``sg13g2_buf_1``, 15 ``sg13g2_buf_2``,
-                            2 ``sg13g2_buf_4``, 19 ``sg13g2_buf_8``, 2 ``sg13g2_dlygate4sd3_1``
-   sinks (R20, measured)    3,208 scan enable pins, 6 to 13 buffers from the port, and the OR gate of the clock gates' test enable
-   shift setup, worst       +1.879 ns at slow, ``rst_n`` to ``u_datapath.u_clock_gate.u_cell/GATE`` (R21 sign-off)
-   shift hold, worst        +0.088 ns at fast, ``scan_in[3]`` to ``u_regs.thresholds0[7]/SCD`` (R21 sign-off)
-   chain shift              every chain shifts its pattern intact (R21 own scan check)
+   tree (R27, measured)     588 buffers and delay cells with the port's own: 564 ``sg13g2_buf_1``, 9 ``sg13g2_buf_2``,
+                            1 ``sg13g2_buf_4``, 12 ``sg13g2_buf_8``, 2 ``sg13g2_dlygate4sd3_1``
+   sinks (R27, measured)    3,208 scan enable pins, 6 to 13 cells from the port, and the OR gate of the clock gates' test enable
+   shift setup, worst       +2.501 ns at slow, ``rst_n`` to ``u_datapath.u_clock_gate.u_cell/GATE`` (R27 sign-off)
+   shift hold, worst        +0.073 ns at fast, ``u_datapath.u_lane0.in_data[37]`` to ``u_datapath.u_lane1.read_bcid[0]/SCD`` (R27 sign-off)
+   chain shift              every chain shifts its pattern intact (R27 own scan check)
    =======================  =======================================================================================
 
 The tree was buffered for the shift mode and traced from the ``scan_en`` terminal through buffers and delay cells in the same session as the layer use.
@@ -222,19 +241,19 @@ The tree was buffered for the shift mode and traced from the ``scan_en`` termina
 IR drop and power
 -----------------
 
-.. table:: Power and static IR drop (R21 sign-off)
+.. table:: Power and static IR drop (R27 sign-off)
 
    ===============  =========================================================================================
    Figure           Value
    ===============  =========================================================================================
-   power            35.96 mW: clock 14.64, registers 15.57, logic 4.53, SRAMs 1.22, of which leakage 0.009
+   power            35.87 mW: clock 14.67, registers 15.64, logic 4.35, SRAMs 1.22, of which leakage 0.009
    corner           typical, 1.20 V and 25 C, on the typical extraction
    activity         workload bench (test ``workload``, seed 1, 604 us, ``clk`` 8.696 ns, ``hclk`` 20 ns),
-                    simulated without cell delays, so glitch power is left out, 100 % of 100,640 pins annotated
-   IR drop          ``VDD`` 0.20 % (2.42 mV) at (1630.32, 865.11) um, ``VSS`` 0.13 % (1.56 mV) at (1525.68, 862.23) um
+                    simulated without cell delays, so glitch power is left out, 100 % of 100,064 pins annotated
+   IR drop          ``VDD`` 0.09 % (1.08 mV) at (1646.37, 472.67) um, ``VSS`` 0.08 % (0.98 mV) at (1415.96, 566.79) um
    supplies         ideal at each TopMetal1 strap (63 ``VDD`` and 66 ``VSS`` pin shapes)
    limit            the specification's 3 % per rail
-   current density  0 grid segments over their limit (R21 own current check)
+   current density  0 grid segments over their limit (R27 own current check)
    ===============  =========================================================================================
 
 Estimates and gaps
@@ -242,9 +261,11 @@ Estimates and gaps
 
 The following figures rest on models or a single extraction, or were not checked:
 
-- All timing figures, the Liberty models and the SPEF views come from one extraction, OpenROAD's with the kit's nominal pattern rules. Its slow and fast corners scale the capacitance and keep the resistance. Sign-off's SPEF (R21) matches the flow's own extraction of R20 apart from the date line (compared with ``diff``), so no second extractor has checked it.
-- The kit has slow, typical and fast Liberty files for all three macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``), so no figure rests on a typical-only model. The SRAMs' fast corner is colder than the cells' (see Corners of the views), and the worst functional hold path of R21 (+0.023 ns at fast) ends on ``u_datapath.u_lane1.u_coef_ram.u_macro/A_DIN[56]``, so that margin rests on the colder SRAM model.
+- All timing figures, the Liberty models and the SPEF views come from one extraction, OpenROAD's with the kit's nominal pattern rules. Its slow and fast corners scale the capacitance and keep the resistance. The SPEF views are the flow's extraction of the R27 layout, and sign-off's extraction matches them apart from the date line and the capacitance unit's spelling at the typical corner (compared with ``diff``), so no second extractor has checked them.
+- The kit has slow, typical and fast Liberty files for all three macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_512x32_c2_bm_bist``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``), so no figure rests on a typical-only model. The SRAMs' fast corner is colder than the cells' (see Corners of the views), and the worst functional hold path of the R27 sign-off (+0.027 ns at fast) ends on ``u_datapath.u_lane0.u_coef_ram.u_macro/A_DIN[60]``, so that margin rests on the colder SRAM model.
 - The SRAMs enter routing as LEF abstracts, and sign-off's DRC and LVS treat them as black boxes of the kit. Their share of the power comes from the typical Liberty tables.
-- The slow model's maximum ``clk`` clock tree path is shorter than the clock check's latest pin. Which pins the timing model covers was not traced. The input constraints of the models ignore the slew at the pin.
+- The slow model's maximum ``clk`` clock tree path is 0.054 ns shorter than the clock check's latest pin. That is close to the delay of the clock port's driving cell, which the models leave out (0.054 ns on one register of R20's layout in run R22), but which pins the model covers was not traced.
+- The models are nominal, their input checks ignore the slew at the pin, and their early clock-to-output delays are optimistic for hold at the level above (see Models against flat timing). They cover only the functional mode. The comparison does not cover the clock tree path arcs, the pin capacitances, or the slew and capacitance limits of the Liberty files.
+- TopMetal1 carries signal wire in the die margin (see TopMetal1 signal wire), because the routing adjustment that keeps signals off TopMetal1 covers only the core. The LEF obstruction covers the margin as well.
 - Power and IR drop are given at the typical corner only. The activity was simulated without cell delays, and the IR analysis is static with ideal straps. Dynamic IR drop was not analysed.
-- Sign-off's DRC did not check density (R21), so density must be checked at the chip level. The own clock check did not run at the typical corner.
+- Sign-off's DRC did not check density (R27), so density must be checked at the chip level. The own clock check did not run at the typical corner. The R27 sign-off compared its figures with no locked limits, because its lock check was not applicable.

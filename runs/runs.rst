@@ -158,3 +158,27 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - not routed
      -
+   * - R26
+     - make signoff from an empty build folder with the crossing channel: SIGNOFF PASS, hold left at +0.003
+     - +0.402 (+0.426 before the ECO)
+     - 0
+     - +0.136 / +0.003
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,917 placed
+   * - R27
+     - make signoff from an empty build folder on the release commit: SIGNOFF PASS
+     - +0.402 (+0.426 before the ECO)
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed
+   * - R28
+     - signoff run --release on R27's layout, with the lock: SIGNOFF PASS
+     - +0.402
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed

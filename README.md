@@ -4,20 +4,21 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** `make signoff` rebuilt the full-size design from an empty build folder to GDS (run R20), and the whole sign-off run on that layout ended with SIGNOFF PASS (run R21, and again with `--release`): every check of both modes (`func`, `shift`) at the slow, typical and fast corners with extracted parasitics, DRC, LVS, antennas, the supply grid, IR drop and power, and the recorded figures in `runs/signoff.csv`. The project's own checks pass as well. The RTL is frozen. The layout was built by the flow of commit 310049b; the commit that carries this file changes only the project's clock check (`flow/checks/clock.tcl`), which now reads the flow's settings, and no flow stage. The table gives each target against its measured figure and the run that measured it (records in `runs/`). `signoff/pending` is empty.
+**Status: signed off, release 1.0.** `make signoff` rebuilt the full-size design from an empty build folder to GDS on commit beb9862 and ended with SIGNOFF PASS (run R27), and `signoff run --release` on the same layout passed as well (run R28). Every check of both modes (`func`, `shift`) at the slow, typical and fast corners with extracted parasitics passed, with DRC, LVS, antennas, the supply grid, IR drop and power, and the project's own checks. The RTL is frozen. `signoff/pending` is empty. The table gives each target against its measured figure and the run and commit that measured it (records in `runs/`).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 8.695 ns at the slow corner | setup slack +0.105 ns (slow, func); hold slack +0.023 ns (fast, func), at least +0.088 ns in shift | R21 |
-| fabric clock | 20 ns | met in both modes at every corner | R21 |
-| hit-to-output latency | at most 12 cycles | 10 cycles | R21, bench `workload` |
-| throughput per lane | at least 1.0 hit per cycle | 1.0 | R21, bench `workload` |
-| rebuild of both lanes at 75 % load | at most 15,999 cycles | 7,638 cycles | R21, bench `workload` |
-| outline | 1.3:1 at 52 % starting utilization | 1.2997:1, 52.0 %, die 1671.36 x 1300.32 um (2.173 mm2) | R20, own outline check |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 1.907 ns mean insertion and 0.394 ns skew in sign-off; 2.129 ns latest and 0.408 ns over every register and macro pin in the project's clock check | R21 |
-| static IR drop | 3 % per rail | 0.20 % (2.42 mV on VDD), power 35.96 mW on the workload | R21 |
-| cells | about 31,000 placed (62,000 ceiling) | 23,589 synthesized, 33,211 placed with ties, buffers and the tree | R21 |
-| wire R and C before routing | median net within 10 % of extraction | R 1.000, C 0.998 | R21, own correlation check |
+| core clock | 8.695 ns at the slow corner | setup slack +0.402 ns (slow, func); hold slack +0.027 ns (fast, func), at least +0.073 ns in shift | R27, beb9862 |
+| fabric clock | 20 ns | met in both modes at every corner | R27, beb9862 |
+| hit-to-output latency | at most 12 cycles | 10 cycles | R27, bench `workload` |
+| throughput per lane | at least 1.0 hit per cycle | 1.0 | R27, bench `workload` |
+| rebuild of both lanes at 75 % load | at most 15,999 cycles | 7,638 cycles | R27, bench `workload` |
+| outline | 1.3:1 at 52 % starting utilization; die area within 0.1 % of 2,173,300 um2 | 1.2997:1, 52.0 %, die 1671.36 x 1300.32 um (2,173,303 um2) | R27, own outline check and sign-off goal |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 1.965 ns mean insertion and 0.386 ns skew in sign-off; 2.150 ns latest and 0.391 ns over every register and macro pin in the project's clock check | R27, beb9862 |
+| static IR drop | 3 % per rail | 0.09 % (1.08 mV), power 35.87 mW on the workload | R27, beb9862 |
+| cells | about 31,000 placed (62,000 ceiling) | 23,589 synthesized, 32,918 placed with ties, buffers and the tree | R27, beb9862 |
+| wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.004 | R27, own correlation check |
+| setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,590 that met 0.3 ns at global route; worst +0.426 ns on the routed layout before the ECO | R27, own margin check (margins derived on R24) |
 
 ## Building and testing
 
@@ -27,7 +28,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 58 minutes on 8 threads (run R20): 29 to the filled layout, 8 for the ECO, 20 for the sign-off run. `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views (GDS, LEF, Liberty per corner, each from a session of its own and without the ports' driving cells, netlist, SPEF, SDC) into `build/views/`; `make signoff` builds them first. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
+`make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
 You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -40,14 +41,29 @@ You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, 
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up, synthesis, the Tcl flow library and the block's stage scripts, the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | interface specification, design plan, verification, review table |
-| `runs/` | run table, run records and the layout picture |
+| `doc/` | interface specification, design plan, integration notes, flow guide, verification, review table |
+| `runs/` | run table, run records, the correlation and setup margin records, the layout pictures |
 
-## Open points
+## Release 1.0
 
-- The center-line macros form a wall that Metal2 to Metal5 can't cross vertically, so signals between the lane bands take TopMetal1 over the inner macros (19,260 um in run R21). The plan keeps signals on Metal2 to Metal5. Keeping each lane's logic in its band, or channels in the wall, would remove the need. The floorplan is unchanged.
-- The margins are thin: +0.105 ns of setup at the slow corner and +0.023 ns of hold at the fast corner.
-- In the ECO, repair_design judges the nets it looks at on their placement estimate, not on the extraction that the round reads. On R20's layout one round was clean, but on the earlier layout of run R16 ten slew pins on nets across the wall came back in every round.
+Release 1.0 is commit beb9862.
+
+| Run | What ran | Result |
+|---|---|---|
+| R27 | `make signoff THREADS=8 RECORD=--record` from an empty build folder on beb9862 | SIGNOFF PASS, 28 checks passed; not applicable: lock (the run's checkout stood apart from the locked limits), frozen, rebuilt, levels, faults, record (written by this run). Own checks all passed |
+| R28 | `signoff run --release` on R27's layout, from the project checkout with the locked limits | SIGNOFF PASS, 30 checks passed, lock, goals (die area) and record among them; not applicable: frozen, rebuilt, levels, faults |
+| R27 | `make own-checks-bad-inputs` on R27's build | every one of the 13 bad inputs caught, the new margin case among them |
+
+Open points, each written down with its figure:
+
+- The largest near-critical optimism at global route on R27's layout (+0.300 ns, on a net of the bridge's read mux) equals the global-route margin of 0.3 ns, which was derived on R24. A longer crossing net would need a larger margin.
+- Hold at the fast corner is +0.027 ns after the ECO, on a coefficient table's data input, on top of the 0.05 ns hold uncertainty. The SRAM fast model is at -55 C, the cells' at -40 C.
+- The ECO's first round cost the rebuild engine's `u_center.partial20[17]/D` about 0.44 ns of setup, which the next round repaired. In the ECO, repair_design and repair_timing judge the nets they change on their own estimate, not on the extraction that the round reads.
 - The ECO repairs shift hold on the functional clocks with `test_mode` at 1 and checks shift with its own constraints, and it does not stop on markers that the router leaves (sign-off's routing check does).
-- The global-route estimate still reads short nets heavy (about twice the extracted capacitance under 2 fF); its effect on timing is judged by the setup margin check, which passes.
+- The Liberty models carry no OCV derates, and their input checks ignore the slew at the pin (run R22, and the integration notes).
+- TopMetal1 carries 3,158 um of signal wire on 24 nets (R27), 1,366 um of it in the die margin outside the core, because the adjustment that closes TopMetal1 covers only the core.
+- Neither sign-off run checked density or the kit's extra DRC rules (R28's notes). Three mutants survive, as in R21 (survivors 18, 109, 110); the mutant score passes its limit.
+- The taps of the clock tree stand in the west opening, so branches into the crossing channel first run below the second center tables (review item C5). The clock figures are within their limits.
+- The global-route estimate reads short nets heavy (about twice the extracted capacitance under 2 fF); its effect on timing is judged by the setup margin check, which passes.
 - The fabric reset is released synchronously to `hclk` and resets the fabric flip-flops directly, unlike the plan's synchronizer, so that the first transfer after it is answered rather than lost.
+- The locked limits leave out the shift-mode port budgets, the drivers and loads, the scan budgets, `max_delay_ns` and the `rst_n` crossing. The project's sign-off configuration adds them, but nothing locks them.
