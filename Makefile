@@ -246,6 +246,7 @@ early: $(CHECK_DB)
 
 ci:
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 
@@ -286,6 +287,7 @@ SPEF_slow ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SPEF_fast ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 SCAN_NETLIST ?= $(BUILD)/views/coypu_hcu.v
 SCAN_CHAINS ?= $(FLOW)/reports/scan_chains.txt
+RESET_DESIGN ?= design.json
 OWN_CHECKS := check-outline check-clock check-current check-topmetal2 check-correlation check-margin check-scan check-reset
 
 .PHONY: own-checks $(OWN_CHECKS) check-clock-tree-slow check-clock-tree-fast check-clock-final-slow check-clock-final-fast \
@@ -380,7 +382,7 @@ check-scan:
 # Four-state reset simulation of the RTL
 check-reset:
 	@mkdir -p $(CHECK_LOGS)
-	$(PYTHON) flow/checks/reset.py --design design.json --bench flow/checks/reset_tb.sv \
+	$(PYTHON) flow/checks/reset.py --design $(RESET_DESIGN) --bench flow/checks/reset_tb.sv \
 	  --clock-gate flow/checks/sg13g2_slgcp_1.v --out $(CHECKS)/reset | tee $(CHECK_LOGS)/reset.log
 
 # Bad inputs for the project checks
@@ -484,3 +486,111 @@ bad-input-reset:
 	$(EXPECT_FAILURE) --name "reset with an output register left unreset" --says "reset: X out0_data" --log $(BAD)/reset.log -- \
 	  $(PYTHON) flow/checks/reset.py --design $(BAD)/reset_design.json --bench flow/checks/reset_tb.sv \
 	  --clock-gate flow/checks/sg13g2_slgcp_1.v --out $(BAD)/reset
+
+# Release 1.1: functional ECO on release 1.0's layout
+# The patches in eco/eco1 are applied to a copy of the sources under the build
+# folder, so that release 1.0's files stay as they are and make signoff still
+# rebuilds and signs off release 1.0.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_FLOW := $(ECO1)/flow
+ECO1_STAMPS := $(ECO1)/stamps
+ECO1_LOGS := $(ECO1)/logs
+ECO1_PATCHES := $(addprefix eco/eco1/,rtl.patch interface.patch bench.patch model.patch)
+ECO1_COPIED := rtl tb model doc design.json
+ECO1_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* model/*.py doc/*.rst)) design.json
+ECO1_DESIGN := $(ECO1)/design.json
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_SOURCES))
+ECO1_NETLIST := $(ECO1)/synth/coypu_hcu.v
+ECO1_NETLIST_JSON := $(ECO1)/synth/coypu_hcu.json
+ECO1_CONES := $(ECO1)/synth/cones.json
+ECO1_PATCHED_DB := $(ECO1_FLOW)/6_1_finish.odb
+ECO1_FINAL_DB := $(ECO1_FLOW)/6_final.odb
+ECO1_FINAL_GDS := $(ECO1_FLOW)/6_final.gds
+ECO1_VIEWS := $(ECO1)/views
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/eco1
+ECO1_OPENROAD = THREADS=$(THREADS) SDC=$(SDC) FLOW_DIR=$(ECO1_FLOW) openroad -no_init -threads $(THREADS) -exit
+ECO1_LIBERTY = $(CELL_LIBERTY) $(MACRO_LIBERTY)
+
+.PHONY: eco1 eco1-bench eco1-signoff eco1-own-checks
+
+eco1: $(ECO1_FINAL_GDS)
+
+$(ECO1_STAMPS)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO1_SOURCES)
+
+$(ECO1_STAMPS)/synth.stamp: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(ECO1_PATCHES) $(RTL_SOURCES) --set "COEF_WIDTH=$(COEF_WIDTH)" --set "YOSYS=$(YOSYS_VERSION)"
+
+$(ECO1_STAMPS)/function.stamp: $(ECO1_CONES) FORCE
+	@$(STAMP) $@ flow/coypu_hcu/function_eco.tcl eco/eco1/settings.tcl $(ECO1_CONES) $(FLOW_LIBRARY) \
+	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+
+$(ECO1_STAMPS)/eco.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
+	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+
+# Patched copy of the sources
+$(ECO1_DESIGN): $(ECO1_STAMPS)/source.stamp flow/scripts/eco_design.py
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC) $(ECO1_LOGS)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do echo "eco1: applying $$patch"; patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO1_SRC) < $$patch; done
+	$(PYTHON) flow/scripts/eco_design.py --copy $(ECO1_SRC) --out $@
+
+# Synthesis of the patched RTL with release 1.0's script and settings
+$(ECO1_NETLIST): $(ECO1_STAMPS)/synth.stamp $(ECO1_DESIGN) $(PLATFORM)
+	TMPDIR=/tmp THREADS=$(THREADS) COEF_WIDTH=$(COEF_WIDTH) SYNTH_DIR=$(ECO1)/synth RTL_SOURCES="$(ECO1_RTL)" \
+	  yosys -q -l $(ECO1_LOGS)/1_synth.log -c flow/synth.tcl
+	@grep -A3 "cells$$" $(ECO1)/synth/cells.rpt | head -4
+
+# Fan-in cones of the changed registers in the new netlist
+$(ECO1_NETLIST_JSON): $(ECO1_NETLIST)
+	TMPDIR=/tmp yosys -q -l $(ECO1_LOGS)/netlist_json.log \
+	  -p "$(foreach lib,$(ECO1_LIBERTY),read_liberty -lib $(lib);) read_verilog $<; write_json $@"
+
+$(ECO1_CONES): $(ECO1_NETLIST_JSON) flow/scripts/eco_cones.py eco/eco1/endpoints.txt eco/eco1/new_registers.txt
+	$(PYTHON) flow/scripts/eco_cones.py --netlist $< --liberty $(ECO1_LIBERTY) --endpoints eco/eco1/endpoints.txt \
+	  --new-registers eco/eco1/new_registers.txt --tie-high sg13g2_tiehi --tie-low sg13g2_tielo --out $@ \
+	  | tee $(ECO1_LOGS)/cones.log
+
+# Cones copied into release 1.0's final layout, placed, routed and filled
+$(ECO1_PATCHED_DB): $(ECO1_STAMPS)/function.stamp $(FINAL_GDS)
+	@mkdir -p $(ECO1_FLOW) $(ECO1_LOGS)
+	ECO_START=$(FINAL_DB) ECO_PATCH=$(ECO1_CONES) ECO_SETTINGS=eco/eco1/settings.tcl $(ECO1_OPENROAD) \
+	  flow/coypu_hcu/function_eco.tcl | tee $(ECO1_LOGS)/6_1_function_eco.log
+	ECO_ANTENNAS=1 ECO_SETTINGS=eco/eco1/settings.tcl $(ECO1_OPENROAD) flow/coypu_hcu/function_eco.tcl \
+	  | tee $(ECO1_LOGS)/6_1_finish.log
+	test -s $@
+
+# Timing repair in rounds on the extraction, with release 1.0's ECO script
+$(ECO1_FINAL_GDS): $(ECO1_STAMPS)/eco.stamp $(ECO1_PATCHED_DB)
+	$(ECO1_OPENROAD) flow/coypu_hcu/eco.tcl | tee $(ECO1_LOGS)/6_final.log
+	$(STREAM) --def $(ECO1_FLOW)/6_final.def --out $@ | tee -a $(ECO1_LOGS)/6_final.log
+
+# Abstract and netlist of the ECO's layout
+$(ECO1_VIEWS)/coypu_hcu.v: $(ECO1_FINAL_GDS)
+	@mkdir -p $(ECO1_VIEWS)
+	VIEW_CORNER=slow VIEW_ABSTRACT=1 VIEW_DIR=$(ECO1_VIEWS) $(ECO1_OPENROAD) flow/coypu_hcu/views.tcl | tee $(ECO1_LOGS)/views.log
+	cp $(ECO1_FINAL_GDS) $(ECO1_VIEWS)/coypu_hcu.gds
+
+# Sign-off of the ECO's configuration, then the project's own checks on its layout
+eco1-signoff: $(ECO1_FINAL_GDS) $(ECO1_VIEWS)/coypu_hcu.v $(ECO1_DESIGN) $(ECO1_NETLIST)
+	signoff validate signoff/coypu_hcu_eco1.toml
+	status=0 ; \
+	signoff run -j $(THREADS) signoff/coypu_hcu_eco1.toml $(RECORD) --out $(ECO1_SIGNOFF_OUT) | tee $(ECO1_LOGS)/signoff.log || status=1 ; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1 ; \
+	exit $$status
+
+# Own checks that apply to an ECO: clock, current, TopMetal2, scan and reset
+# The outline, stage margins and wire correlation judge stages that the ECO does
+# not run again, so they stay with release 1.0's build.
+eco1-own-checks:
+	@mkdir -p $(ECO1)/checks/logs
+	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
+	  check-reset CHECKS=$(ECO1)/checks FINAL_DB=$(ECO1_FINAL_DB) FINAL_GDS=$(ECO1_FINAL_GDS) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+	  SCAN_NETLIST=$(ECO1_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt RESET_DESIGN=$(ECO1_DESIGN)
+
+# Sign-off groups of the ECO's configuration run in CI
+eco1-bench: $(ECO1_DESIGN)
+	signoff run -j $(THREADS) signoff/coypu_hcu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_bench

@@ -337,3 +337,40 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands in the commit that declares this section. The outline above is the one that 52 % starting utilization gives on the frozen netlist, measured by the floorplan stage of run R16. A later RTL change needs a reason from a report, a review or a failing test, and goes through an ECO as the requirements describe.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds an interrupt on the full flags (``CTRL.FULL_IRQ_EN``) and the revision field of ``ID``, as the interface document gives them for that release. The change is made as an ECO on release 1.0's final layout. Release 1.0's RTL, scripts, constraints, model and testbench stay as they are, and the RTL, model, testbench and interface changes are patches in ``eco/eco1/`` that make applies to a copy of the sources under ``build/eco1/src``.
+
+In the register file, one register is added (``u_regs.full_irq_enable``, a ``sg13g2_dfrbpq_1`` with the core reset), and the interrupt level takes both sources. The level is clocked by the register file's gated clock, so the clock gate's enable gains a term for a cycle in which the level changes, because a full flag can change it without a register write. The read mux gains ``CTRL`` bit 1 and the revision constant in ``ID`` bit 5. Four existing pins therefore get new fan-in cones: ``u_regs.irq_level/D``, the clock gate's ``GATE`` pin, and ``u_bridge.response_data[1]/D`` and ``[5]/D``, which register the read data. ``eco/eco1/endpoints.txt`` lists them and ``eco/eco1/new_registers.txt`` the new register. No other register's next state changes, which the sign-off's equivalence check against the resynthesized netlist proves.
+
+The ECO runs in these steps:
+
+#. Synthesize the patched RTL with ``flow/synth.tcl`` and release 1.0's settings.
+#. Copy the fan-in cones of the four pins and the new register from the new netlist, back to registers, macros, clock gates, ports and constants (``flow/scripts/eco_cones.py``). On the patched RTL of this release the cones hold 165 cells.
+#. In release 1.0's final database, create the cones, move the four pins to them and remove the gates that then drive nothing. Each released net that feeds a cone gains a single tap buffer beside its driver, so that no released net goes over the fanout limit of 8 and repair never has to change a released net.
+#. Hang the new register on the leaf of the register file's gated clock tree with room under the fanout limit that lies nearest to it, and on the nearest core-reset net with room. No clock buffer is added and no tree cell moves.
+#. Place the new cells in free sites beside their loads with every released cell locked, repair slew, capacitance and setup of the new nets on the global route with every released cell and net marked do-not-touch, route the changed nets incrementally and repair antennas (``flow/coypu_hcu/function_eco.tcl``).
+#. Repair timing in rounds on the extraction with release 1.0's ECO script, fill, and write the GDS.
+
+The new register is left off the scan chains, so that the chains, their order and the scan ports of release 1.0 stay as they are. The chains then cannot load or unload it. They miss a stuck-at-0 fault on its output (a value of 1 is set only by a functional write), every fault whose only observation point is its data input (the write-enable mux of its data pin), and the faults of the gates that only a set ``FULL_IRQ_EN`` sensitizes (its terms in the interrupt level, in the clock-enable term and in ``CTRL`` bit 1 of the read mux). These faults are covered by the functional testbench only.
+
+.. list-table:: Release 1.1 ECO targets, set before the first whole run
+   :header-rows: 1
+
+   * - Figure of the frozen check
+     - Target
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - no released cell may move
+   * - ``cells_added``
+     - at most 320
+     - 165 cone cells, 1 register, 103 taps (one for each released source net of the cones) and up to 50 repair and hold buffers
+   * - ``cells_removed``
+     - at most 100
+     - the gates that only the old cones of the four pins used, about 50, and their buffers
+   * - ``nets_rerouted``
+     - at most 600
+     - the new nets (about 170 in the cones, 103 tap nets, the repair nets) and the released nets that gain or lose a pin
