@@ -199,3 +199,52 @@ max = 100
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# Mutants of the changed logic, each caught by a bench run on the patched copy
+[[fault]]
+patch = "tests/cases/eco1/mutant_any_full_and.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_any_full_lane0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_clock_any_full.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_clock_no_level.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_ctrl_readback.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_fie_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_fie_write_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_level_done_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_level_full_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_level_full_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_level_sources_and.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1/mutant_revision.patch"
+fails = "bench"
