@@ -288,6 +288,7 @@ SPEF_fast ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 SCAN_NETLIST ?= $(BUILD)/views/coypu_hcu.v
 SCAN_CHAINS ?= $(FLOW)/reports/scan_chains.txt
 RESET_DESIGN ?= design.json
+SCAN_OFF_CHAIN ?=
 OWN_CHECKS := check-outline check-clock check-current check-topmetal2 check-correlation check-margin check-scan check-reset
 
 .PHONY: own-checks $(OWN_CHECKS) check-clock-tree-slow check-clock-tree-fast check-clock-final-slow check-clock-final-fast \
@@ -377,7 +378,7 @@ check-scan:
 	@mkdir -p $(CHECK_LOGS)
 	$(PYTHON) flow/checks/scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --liberty $(CELL_LIBERTY) \
 	  --macro-liberty $(MACRO_LIBERTY) --clock-gate flow/checks/sg13g2_slgcp_1.v --bench flow/checks/scan_tb.sv \
-	  --threads $(CHECK_THREADS) --out $(CHECKS)/scan | tee $(CHECK_LOGS)/scan.log
+	  $(if $(SCAN_OFF_CHAIN),--off-chain $(SCAN_OFF_CHAIN)) --threads $(CHECK_THREADS) --out $(CHECKS)/scan | tee $(CHECK_LOGS)/scan.log
 
 # Four-state reset simulation of the RTL
 check-reset:
@@ -472,6 +473,12 @@ bad-input-scan: $(BAD)/scan/stitched.v
 	  $(PYTHON) flow/checks/scan.py --netlist $(BAD)/scan/broken.v --chains $(BAD)/scan/scan_chains.txt \
 	  --liberty $(CELL_LIBERTY) --macro-liberty $(MACRO_LIBERTY) --clock-gate flow/checks/sg13g2_slgcp_1.v \
 	  --bench flow/checks/scan_tb.sv --threads $(CHECK_THREADS) --out $(BAD)/scan/broken
+	echo "u_regs.irq_level" > $(BAD)/scan/off_chain.txt
+	$(EXPECT_FAILURE) --name "scan flop listed off the chains" --says "u_regs.irq_level is listed off the chains" \
+	  --log $(BAD)/scan_off_chain.log -- \
+	  $(PYTHON) flow/checks/scan.py --netlist $(BAD)/scan/stitched.v --chains $(BAD)/scan/scan_chains.txt \
+	  --liberty $(CELL_LIBERTY) --macro-liberty $(MACRO_LIBERTY) --clock-gate flow/checks/sg13g2_slgcp_1.v \
+	  --bench flow/checks/scan_tb.sv --off-chain $(BAD)/scan/off_chain.txt --threads $(CHECK_THREADS) --out $(BAD)/scan/off_chain
 	awk '/^chain 5 / { $$6 = $$6 + 1 } { print }' $(BAD)/scan/scan_chains.txt > $(BAD)/scan/long_chains.txt
 	$(EXPECT_FAILURE) --name "scan chain list one too long" --says "FAIL chain 5 gives length" --log $(BAD)/scan_length.log -- \
 	  $(PYTHON) flow/checks/scan.py --netlist $(BAD)/scan/stitched.v --chains $(BAD)/scan/long_chains.txt \
@@ -589,7 +596,8 @@ eco1-own-checks:
 	@mkdir -p $(ECO1)/checks/logs
 	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
 	  check-reset CHECKS=$(ECO1)/checks FINAL_DB=$(ECO1_FINAL_DB) FINAL_GDS=$(ECO1_FINAL_GDS) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
-	  SCAN_NETLIST=$(ECO1_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt RESET_DESIGN=$(ECO1_DESIGN)
+	  SCAN_NETLIST=$(ECO1_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt SCAN_OFF_CHAIN=eco/eco1/new_registers.txt \
+	  RESET_DESIGN=$(ECO1_DESIGN)
 
 # Sign-off groups of the ECO's configuration run in CI
 eco1-bench: $(ECO1_DESIGN)

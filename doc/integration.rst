@@ -269,3 +269,12 @@ The following figures rest on models or a single extraction, or were not checked
 - TopMetal1 carries signal wire in the die margin (see TopMetal1 signal wire), because the routing adjustment that keeps signals off TopMetal1 covers only the core. The LEF obstruction covers the margin as well.
 - Power and IR drop are given at the typical corner only. The activity was simulated without cell delays, and the IR analysis is static with ideal straps. Dynamic IR drop was not analysed.
 - Sign-off's DRC did not check density (R27), so density must be checked at the chip level. The own clock check did not run at the typical corner. The R27 sign-off compared its figures with no locked limits, because its lock check was not applicable.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout with the full-flag interrupt and the ID revision added by an ECO (see the design plan, Release 1.1 ECO). Ports, pins, pin order, outline, supply grid, clock tree and the placement of every released cell are those of release 1.0, so the floorplan, pin, supply and layer notes above apply unchanged. ``make eco1-signoff`` writes the layout's GDS, LEF abstract and netlist into ``build/eco1/views/``. The ECO changes no register at a port. It adds one load to the nets of two input ports, ``rst_n`` and ``test_mode``, whose values the new logic reads through a tap buffer (one ``sg13g2_buf_1`` input and its wire each), and leaves every other port net as it was. The Liberty models and the mode constraints were not rebuilt from the release 1.1 layout, so use release 1.0's, and note that their input capacitance of ``rst_n`` and ``test_mode`` is short by that load.
+
+Software written for release 1.0 must write 0 to the unused bits of ``CTRL``. On release 1.1 a 1 in bit 1 enables the full-flag interrupt, which then stays high until a rebuild clears every full flag, even after ``DONE`` is cleared. Read the revision in ``ID`` bits [7:5] before you set ``FULL_IRQ_EN``. A handler should read ``STATUS`` and ``FULL`` and accept an interrupt whose cause is already gone (interface document, Interrupt).
+
+The new register ``u_regs.full_irq_enable`` is not on a scan chain, so release 1.1 needs its own scan patterns. The chains, their lengths and the scan ports are those of release 1.0, but the new register is unknown at capture and its faults are untested by scan (design plan, Release 1.1 ECO).

@@ -140,6 +140,8 @@ Test
 
 Every flip-flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) and stitched into eight chains by placement: seven on ``clk`` and one on ``hclk``. No chain ends on the first stage of a synchronizer. In ``shift`` mode ``test_mode`` is 1, which bypasses the core reset synchronizer and holds the memories disabled, and both clocks run at 25 MHz.
 
+Release 1.1 adds one flip-flop that is not on a chain (see Release 1.1 ECO).
+
 Timing budgets
 --------------
 
@@ -343,18 +345,22 @@ Release 1.1 ECO
 
 Release 1.1 adds an interrupt on the full flags (``CTRL.FULL_IRQ_EN``) and the revision field of ``ID``, as the interface document gives them for that release. The change is made as an ECO on release 1.0's final layout. Release 1.0's RTL, scripts, constraints, model and testbench stay as they are, and the RTL, model, testbench and interface changes are patches in ``eco/eco1/`` that make applies to a copy of the sources under ``build/eco1/src``.
 
-In the register file, one register is added (``u_regs.full_irq_enable``, a ``sg13g2_dfrbpq_1`` with the core reset), and the interrupt level takes both sources. The level is clocked by the register file's gated clock, so the clock gate's enable gains a term for a cycle in which the level changes, because a full flag can change it without a register write. The read mux gains ``CTRL`` bit 1 and the revision constant in ``ID`` bit 5. Four existing pins therefore get new fan-in cones: ``u_regs.irq_level/D``, the clock gate's ``GATE`` pin, and ``u_bridge.response_data[1]/D`` and ``[5]/D``, which register the read data. ``eco/eco1/endpoints.txt`` lists them and ``eco/eco1/new_registers.txt`` the new register. No other register's next state changes, which the sign-off's equivalence check against the resynthesized netlist proves.
+In the register file, one register is added (``u_regs.full_irq_enable``, a ``sg13g2_dfrbpq_1`` with the core reset), and the interrupt level takes both sources. The level is clocked by the register file's gated clock, so the clock gate's enable gains a term for a cycle in which the level changes, because a full flag can change it without a register write. The read mux gains ``CTRL`` bit 1 and the revision constant in ``ID`` bit 5. Four existing pins therefore get new fan-in cones: ``u_regs.irq_level/D``, the clock gate's ``GATE`` pin, and ``u_bridge.response_data[1]/D`` and ``[5]/D``, which register the read data. ``eco/eco1/endpoints.txt`` lists them and ``eco/eco1/new_registers.txt`` the new register.
+
+The sign-off's equivalence check proves that the final netlist equals the resynthesized one, register by register. It does not compare the patched design with release 1.0. That no other register changes its behavior rests on the RTL, in which every other flip-flop of the register file holds its value unless written, so the extra cycles in which the clock gate now opens change nothing, and on the runs of release 1.0's testbench, which all pass on the patched RTL and on the ECO's final netlist. No formal proof of that property was run.
 
 The ECO runs in these steps:
 
 #. Synthesize the patched RTL with ``flow/synth.tcl`` and release 1.0's settings.
 #. Copy the fan-in cones of the four pins and the new register from the new netlist, back to registers, macros, clock gates, ports and constants (``flow/scripts/eco_cones.py``). On the patched RTL of this release the cones hold 165 cells.
-#. In release 1.0's final database, create the cones, move the four pins to them and remove the gates that then drive nothing. Each released net that feeds a cone gains a single tap buffer beside its driver, so that no released net goes over the fanout limit of 8 and repair never has to change a released net.
-#. Hang the new register on the leaf of the register file's gated clock tree with room under the fanout limit that lies nearest to it, and on the nearest core-reset net with room. No clock buffer is added and no tree cell moves.
-#. Place the new cells in free sites beside their loads with every released cell locked, repair slew, capacitance and setup of the new nets on the global route with every released cell and net marked do-not-touch, route the changed nets incrementally and repair antennas (``flow/coypu_hcu/function_eco.tcl``).
-#. Repair timing in rounds on the extraction with release 1.0's ECO script, fill, and write the GDS.
+#. In release 1.0's final database, create the cones, move the four pins to them and remove the gates that then drive nothing. Each released net that feeds a cone gains a single tap buffer beside its driver, so that the new loads hang on a new net that repair may change. A tapped net gains one load, and the step stops if one then goes over the fanout limit of 8 (on this release the fullest has 8).
+#. Place the new cells at the mean of the pins they connect to, then hang the new register on the leaf of the register file's gated clock tree with room under the fanout limit that lies nearest to its place, and on the nearest core-reset net with room. No clock buffer is added and no tree cell moves.
+#. Legalize the new cells in free sites with every released cell locked, repair slew, capacitance and setup of the new nets on the global route with every released cell and net marked do-not-touch, route the changed nets incrementally and repair antennas (``flow/coypu_hcu/function_eco.tcl``).
+#. Repair timing in rounds on the extraction with release 1.0's ECO script, unchanged, then fill and write the GDS.
 
-The new register is left off the scan chains, so that the chains, their order and the scan ports of release 1.0 stay as they are. The chains then cannot load or unload it. They miss a stuck-at-0 fault on its output (a value of 1 is set only by a functional write), every fault whose only observation point is its data input (the write-enable mux of its data pin), and the faults of the gates that only a set ``FULL_IRQ_EN`` sensitizes (its terms in the interrupt level, in the clock-enable term and in ``CTRL`` bit 1 of the read mux). These faults are covered by the functional testbench only.
+The last step keeps no do-not-touch. Release 1.0's ECO script may put a hold cell in front of a released pin, buffer a released net or resize a released cell, and it legalizes the cells that it resized. The frozen check of the sign-off reports each such change (``cells_resized``, and ``cells_moved`` for a resized cell that legalization moved), and a moved released cell misses the ECO's targets. Release 1.0's own last ECO round was clean (run R27), so no released pin starts under the hold floor.
+
+The new register is left off the scan chains, so that the chains, their order and the scan ports of release 1.0 stay as they are. The chains can then neither load nor unload it, and its faults are untested by scan. These are the stuck-at faults of its data, output and reset pins, of the write-enable mux in front of its data pin, and of the gates that only a set ``FULL_IRQ_EN`` sensitizes: its terms in the interrupt level, in the clock-enable term and in ``CTRL`` bit 1 of the read mux. While the chains shift, ``test_mode`` holds the register file's clock gate open, so the register can load a shifting data bit and is unknown at capture. A pattern generator must treat it as unknown and mask the captures that it reaches (``irq_level``, the clock gate's enable and ``response_data[1]`` when ``CTRL`` is read). The testbench covers these faults in simulation only, and no production test is written for them here. Release 1.0's scan patterns that capture ``response_data[1]`` or ``[5]``, or ``irq_level``, no longer hold, so the patterns must be generated again for release 1.1.
 
 .. list-table:: Release 1.1 ECO targets, set before the first whole run
    :header-rows: 1
@@ -374,3 +380,5 @@ The new register is left off the scan chains, so that the chains, their order an
    * - ``nets_rerouted``
      - at most 600
      - the new nets (about 170 in the cones, 103 tap nets, the repair nets) and the released nets that gain or lose a pin
+
+The first whole run (R29) met every target but ``nets_rerouted``: 655. The ECO itself adds 275 nets, removes 49 and changes the pins of 146 released ones (470 in all), within the estimate, but the detailed router also rerouted 188 released nets whose pins did not change, around the new wires, and the estimate left those out. The target stands, and the miss is listed as an open item.

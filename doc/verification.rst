@@ -51,6 +51,35 @@ Mutants and coverage
    * - ``hcu_lane.sv``: lane 0's ``read_valid`` not reset
      - The same argument as for ``result_valid``.
 
+Release 1.1
+-----------
+
+The release 1.1 testbench is release 1.0's with the patch ``eco/eco1/bench.patch``, and it runs on the patched copy under ``build/eco1/src``. The patch changes two expectations that the specification change alters (``ID`` now reads 0x4843_0130, and ``CTRL`` written with all ones reads 0x3) and adds a twelfth run, ``interrupt``, written from the Interrupt section of the patched interface document. Every run of release 1.0 passes unchanged on the patched RTL. The ``interrupt`` run takes about 108,000 cycles and checks, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it checks
+   * - ``ID`` and ``CTRL``
+     - the revision field (bits [7:5] = 1), ``CTRL`` read-back of bits 0 and 1 for several written values, and no ``irq`` change without a source
+   * - full flag with ``FULL_IRQ_EN`` alone
+     - a bin of lane 0 filled to 65535, then one of lane 1; ``irq`` rises exactly at the second ``hclk`` edge after the ``clk`` edge one past the flag's setting edge, and the second flag does not move it
+   * - ``hresetn`` alone
+     - ``irq`` low during the reset and high again by the third ``hclk`` edge after the release; ``FULL_IRQ_EN`` and the flags are kept
+   * - rebuild of one lane
+     - a rebuild that clears a flag that is not the last one leaves ``irq`` high
+   * - both sources
+     - each enable cleared while its source holds and while the other source holds, and ``DONE`` cleared while a flag holds ``irq``
+   * - rebuild clearing the last flag
+     - ``irq`` falls between the last blocked and the first counted hit of the cleared channel, and rises again at ``DONE``
+   * - ``rst_n`` alone
+     - after a refill, ``irq`` falls exactly at the second ``hclk`` edge after ``rst_n`` falls and stays low, ``CTRL``, ``FULL`` and ``STATUS`` read 0, and setting ``FULL_IRQ_EN`` again leaves ``irq`` low
+
+The bench sees neither the ``clk`` edge at which a register write acts nor the end of a rebuild's pass 1 at the ports, so a write is checked against bounds in ``hclk`` edges and a flag's clearing against the hits around it. Two rows of Requests that meet are not tested, because no port sequence lines the two events up in one ``clk`` cycle: a ``CTRL`` write in the cycle in which a flag is set or cleared, and the end of a rebuild in the cycle in which a flag is set or cleared. The exact edge checks resolve to ``hclk`` edges, so a level one ``clk`` cycle late is caught only when an ``hclk`` edge falls between the two ``clk`` edges, which it does with seed 1.
+
+Twelve mutants of the changed logic (``tests/cases/eco1/``) are listed as faults of the release 1.1 sign-off configuration. ``signoff run signoff/coypu_hcu_eco1.toml --only faults`` found every one caught by the bench: the ``FULL_IRQ_EN`` write bit and reset value, the OR of the full flags (an AND, and lane 0 alone), each term and operator of the interrupt level, the clock enable without its level-change term and with a term for any set flag, the ``CTRL`` read-back bit and the revision. A mutant that uses the stored enables in the level instead of the newly written ones only delays ``irq`` by one ``clk`` cycle after a write, which no port check can see, so it is not among them.
+
 Own checks
 ----------
 

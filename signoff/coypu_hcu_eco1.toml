@@ -177,11 +177,21 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after global placement"
 
 # Release 1.0's layout, kept but for the changed logic
+# The removed cells are the gates of the old cones that drive nothing after the
+# patch, as flow/coypu_hcu/function_eco.tcl lists them in reports/function_eco.rpt.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.full_irq_enable"]
-reason = "u_regs.full_irq_enable is the register that the change adds, on a leaf of u_regs' gated clock"
+except = [
+  "u_regs.full_irq_enable",
+  "_19811_", "_19815_", "_19832_", "_37438_", "_37439_", "_37440_", "_37441_", "_37442_", "_37443_",
+  "_37444_", "_37447_", "_37448_", "_37449_", "_37450_", "_37451_", "_37452_", "_37453_", "_37454_",
+  "_37455_", "_37512_", "_37513_", "_37514_", "_37515_", "_37516_", "_37517_", "_37518_", "_37519_",
+  "_37520_", "_37521_", "_37522_", "_37523_", "_37524_", "_37525_", "_37526_", "_37527_", "_37528_",
+  "_37529_", "_37530_", "_39936_", "_39940_", "wire7895", "wire7896", "wire7968", "wire7991", "wire7994",
+  "wire7995", "wire7996", "wire8134", "wire8308"
+]
+reason = "u_regs.full_irq_enable is the register that the change adds, on a leaf of u_regs' gated clock; the other names are the gates of the old fan-in cones of the four changed pins, which drive nothing after the patch and are removed"
 
 # ECO targets on the frozen figures, from the Coypu-HCU design plan, Release 1.1 ECO
 [[goal]]

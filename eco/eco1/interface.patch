@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 7679b87..c35237f 100644
+index 7679b87..5d323d1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -227,12 +227,12 @@ In the control region, the registers below are mapped. Any other address in 0x00
@@ -26,7 +26,7 @@ index 7679b87..c35237f 100644
  
  AHB-Lite slave
  --------------
-@@ -376,7 +376,31 @@ Every accepted transfer that reaches the core is answered after a few wait state
+@@ -376,7 +376,33 @@ Every accepted transfer that reaches the core is answered after a few wait state
  Interrupt
  ---------
  
@@ -37,7 +37,7 @@ index 7679b87..c35237f 100644
 +
 +    (``DONE`` and ``IRQ_EN``) or (``FULL_IRQ_EN`` and any bit of ``FULL``)
 +
-+with ``DONE``, ``IRQ_EN`` and ``FULL_IRQ_EN`` as that same edge sets them, and ``FULL`` as it stood before the edge. ``irq`` takes the level at the second rising ``hclk`` edge after the level changes.
++with ``DONE``, ``IRQ_EN`` and ``FULL_IRQ_EN`` as that same edge sets them, and ``FULL`` as it stood before the edge. ``irq`` takes the level at the second or third rising ``hclk`` edge after the ``clk`` edge that changes it, never earlier and never later. Which of the two depends on where the ``hclk`` edges fall against the level's delay from ``clk`` to the synchronizer, so in a simulation without delays it is always the second.
 +
 +.. list-table:: Interrupt timing
 +   :header-rows: 1
@@ -47,24 +47,30 @@ index 7679b87..c35237f 100644
 +     - ``irq``
 +   * - a write to ``CTRL`` or ``STATUS``, or the end of a rebuild, that changes the level
 +     - changes at edge *E*
-+     - changes at the second ``hclk`` edge after edge *E*
++     - changes at the second or third ``hclk`` edge after edge *E*
 +   * - a full flag is set or cleared, and that changes the level
 +     - changes at edge *E* + 1
-+     - changes at the second ``hclk`` edge after edge *E* + 1
++     - changes at the second or third ``hclk`` edge after edge *E* + 1
 +   * - ``rst_n`` falls
 +     - cleared at once, with ``IRQ_EN`` and ``FULL_IRQ_EN``
-+     - low at the second ``hclk`` edge after ``rst_n`` falls
++     - low at the second or third ``hclk`` edge after ``rst_n`` falls
 +
-+A full flag is set by the increment that makes a bin reach 65535 (see Histogram), and the rebuild of its channel clears it at the end of pass 1. If both enables are set, the rebuild that clears the last full flag therefore drops ``irq`` until ``DONE`` is set at the end of the rebuild, and ``irq`` then rises again.
++A full flag is set by the increment that makes a bin reach 65535 (see Histogram), and the rebuild of its channel clears it at the end of pass 1. If both enables are set and ``DONE`` is clear, the rebuild that clears the last full flag therefore drops ``irq`` until ``DONE`` is set at the end of the rebuild, and ``irq`` then rises again. If ``DONE`` is still set from an earlier rebuild, ``irq`` stays high.
++
++Because a full flag acts one edge later than the other sources, two events in one cycle can change the level twice, one ``clk`` cycle apart. For example, a write of ``CTRL`` = 0x2 at the edge at which a rebuild clears the last full flag sets the level for one ``clk`` cycle. Such a pulse of the level is shorter than an ``hclk`` cycle, so ``irq`` shows it for one ``hclk`` cycle or not at all. Software that enables an interrupt should therefore read ``STATUS`` and ``FULL`` in its handler and expect an interrupt whose cause is already gone.
  
  Requests that meet
  ------------------
-@@ -400,6 +424,14 @@ Requests that meet
+@@ -400,6 +426,18 @@ Requests that meet
       - see Shared memories
     * - a write to ``STATUS`` clearing ``DONE`` and the end of a rebuild in the same cycle
       - ``DONE`` is set
 +   * - a write to ``CTRL`` and a full flag being set in the same cycle
 +     - the written ``FULL_IRQ_EN`` applies, and the flag acts on the interrupt level one ``clk`` cycle later
++   * - a write to ``CTRL`` that sets ``FULL_IRQ_EN`` and the clearing of the last full flag in the same cycle
++     - the level is set for one ``clk`` cycle, so ``irq`` pulses for one ``hclk`` cycle or does not move
++   * - a write to ``STATUS`` clearing ``DONE`` (or to ``CTRL`` clearing ``IRQ_EN``) that drops the level, and a full flag being set in the same cycle with ``FULL_IRQ_EN`` set
++     - the level is clear for one ``clk`` cycle, so ``irq`` falls for one ``hclk`` cycle or stays high
 +   * - a write to ``STATUS`` clearing ``DONE`` while a full flag and ``FULL_IRQ_EN`` are set
 +     - ``DONE`` is cleared and ``irq`` stays high
 +   * - a write to ``CTRL`` clearing ``FULL_IRQ_EN`` while ``DONE`` and ``IRQ_EN`` are set, or clearing ``IRQ_EN`` while a full flag and ``FULL_IRQ_EN`` are set

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--clock-gate", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--off-chain", help="file of flops that stand off the chains on purpose, one a line")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -91,6 +92,19 @@ def main():
     print(f"scan: {args.netlist} has {len(scan)} scan flops and {len(plain)} other flops")
     if not scan:
         stop(f"no scan flops found in {args.netlist}")
+    off_chain = []
+    if args.off_chain:
+        if not os.path.isfile(args.off_chain):
+            stop(f"{args.off_chain} does not exist")
+        for line in open(args.off_chain).read().splitlines():
+            name = line.split("#")[0].strip()
+            if name:
+                off_chain.append(name)
+        for name in off_chain:
+            if name not in plain:
+                miss(f"{name} is listed off the chains but is not a plain flop in the netlist")
+        print(f"scan: {len(off_chain)} flops off the chains on purpose, listed in {args.off_chain}")
+    plain = [name for name in plain if name not in off_chain]
     if plain:
         miss(f"{len(plain)} flops are not scan flops, for example {plain[0]}")
     if sorted(chains) != sorted(CHAINS):

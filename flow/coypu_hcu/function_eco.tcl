@@ -348,6 +348,18 @@ foreach entry [lsort -index 0 $removed] {
 }
 report_line "[llength $added] cells added, [llength $removed] removed, $dead_nets nets removed"
 
+# Check that each tapped released net stays within the fanout limit
+set fullest 0
+foreach tap $tap_cells {
+  set source_net [[$tap findITerm [lindex $platform(buffer) 1]] getNet]
+  set loads [net_loads $source_net]
+  set fullest [expr { max($fullest, $loads) }]
+  if { $loads > $max_fanout } {
+    utl::error FLW 81 "released net [$source_net getName] has $loads loads with its tap, over the limit of $max_fanout"
+  }
+}
+report_line "[llength $tap_cells] released nets tapped, at most $fullest loads each with the tap"
+
 # Start each new cell at the mean of the pins it connects to
 # The new cells are moved a few times to the mean of their neighbours, old and
 # new, which spreads a chain of new gates along the line between its ends.
