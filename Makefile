@@ -602,3 +602,20 @@ eco1-own-checks:
 # Sign-off groups of the ECO's configuration run in CI
 eco1-bench: $(ECO1_DESIGN)
 	signoff run -j $(THREADS) signoff/coypu_hcu_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
+
+# Worst setup (slow) and hold (fast) paths through the ECO's new cells in both modes
+# A report for the run record, not a check.
+ECO1_NEW_CELLS := eco1_* u_regs.full_irq_enable
+ECO1_SPEF_slow = $(ECO1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+ECO1_SPEF_fast = $(ECO1_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+ECO1_PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,eco1-paths-$(mode)-$(corner)))
+.PHONY: eco1-report-paths $(ECO1_PATH_REPORTS)
+
+eco1-report-paths: $(ECO1_PATH_REPORTS)
+
+$(ECO1_PATH_REPORTS): eco1-paths-%:
+	@mkdir -p $(ECO1)/paths
+	PATHS_CORNER=$(lastword $(subst -, ,$*)) PATHS_DB=$(ECO1_FINAL_DB) PATHS_CELLS="$(ECO1_NEW_CELLS)" \
+	  PATHS_SPEF=$(ECO1_SPEF_$(lastword $(subst -, ,$*))) PATHS_REPORT=$(ECO1)/paths/$*.rpt \
+	  $(subst SDC=$(SDC),SDC=constraints/$(firstword $(subst -, ,$*)).sdc,$(CHECK_OPENROAD)) flow/scripts/eco_paths.tcl \
+	  | tee $(ECO1)/paths/$*.log
