@@ -619,3 +619,11 @@ $(ECO1_PATH_REPORTS): eco1-paths-%:
 	  PATHS_SPEF=$(ECO1_SPEF_$(lastword $(subst -, ,$*))) PATHS_REPORT=$(ECO1)/paths/$*.rpt \
 	  $(subst SDC=$(SDC),SDC=constraints/$(firstword $(subst -, ,$*)).sdc,$(CHECK_OPENROAD)) flow/scripts/eco_paths.tcl \
 	  | tee $(ECO1)/paths/$*.log
+
+# Picture of the new cells (red, enlarged) on release 1.0's placement
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/eco1_cells.png
+
+$(ECO1)/eco1_cells.png: $(ECO1_FINAL_GDS) flow/scripts/eco_picture.py
+	$(CHECK_ODB_PYTHON) flow/scripts/eco_picture.py dump --db $(ECO1_FINAL_DB) --start $(FINAL_DB) --boxes $(ECO1)/eco1_cells.json
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/eco_picture.py draw --boxes $(ECO1)/eco1_cells.json --out $@

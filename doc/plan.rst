@@ -360,7 +360,7 @@ The ECO runs in these steps:
 
 The last step keeps no do-not-touch. Release 1.0's ECO script may put a hold cell in front of a released pin, buffer a released net or resize a released cell, and it legalizes the cells that it resized. The frozen check of the sign-off reports each such change (``cells_resized``, and ``cells_moved`` for a resized cell that legalization moved), and a moved released cell misses the ECO's targets. Release 1.0's own last ECO round was clean (run R27), so no released pin starts under the hold floor.
 
-The new register is left off the scan chains, so that the chains, their order and the scan ports of release 1.0 stay as they are. The chains can then neither load nor unload it, and its faults are untested by scan. These are the stuck-at faults of its data, output and reset pins, of the write-enable mux in front of its data pin, and of the gates that only a set ``FULL_IRQ_EN`` sensitizes: its terms in the interrupt level, in the clock-enable term and in ``CTRL`` bit 1 of the read mux. While the chains shift, ``test_mode`` holds the register file's clock gate open, so the register can load a shifting data bit and is unknown at capture. A pattern generator must treat it as unknown and mask the captures that it reaches (``irq_level``, the clock gate's enable and ``response_data[1]`` when ``CTRL`` is read). The testbench covers these faults in simulation only, and no production test is written for them here. Release 1.0's scan patterns that capture ``response_data[1]`` or ``[5]``, or ``irq_level``, no longer hold, so the patterns must be generated again for release 1.1.
+The new register is left off the scan chains, so that the chains, their order and the scan ports of release 1.0 stay as they are. The chains can then neither load nor unload it. While the chains shift, ``test_mode`` holds the register file's clock gate open, so the register can load a shifting data bit and is unknown at capture, and a pattern generator must mask the captures that it reaches (``irq_level``, the clock gate's enable and ``response_data[1]`` when ``CTRL`` is read). The write-enable mux in front of its data pin is shared with the interrupt level's cone in the resynthesized netlist, so its faults are observed at ``irq_level``. The chains miss the stuck-at-0 and stuck-at-1 faults of the register's ``D``, ``Q``, ``RESET_B`` and ``CLK`` pins and of the two pins that its output drives (``eco1_18/B``, a ``sg13g2_nand2_1`` of the interrupt level and clock-enable logic, and ``eco1_131/B1``, a ``sg13g2_a221oi_1`` of ``CTRL`` bit 1 in the read mux), 12 faults in all, counted from the cones of the release 1.1 netlist. The testbench covers them in simulation only, and no production test is written for them here. Release 1.0's scan patterns that capture ``response_data[1]`` or ``[5]``, or ``irq_level``, no longer hold, so the patterns must be generated again for release 1.1.
 
 .. list-table:: Release 1.1 ECO targets, set before the first whole run
    :header-rows: 1

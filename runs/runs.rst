@@ -182,3 +182,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 32,918 placed
+   * - R29
+     - release 1.1 ECO on R27's layout, make eco1-signoff: SIGNOFF FAIL (frozen except list, nets_rerouted 655 against 600, no record row), own scan check failed on the off-chain register
+     - +0.402
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,150 placed (275 added, 49 removed)
