@@ -190,3 +190,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 33,150 placed (275 added, 49 removed)
+   * - R30
+     - release 1.1 ECO, make eco1-signoff from an empty build folder: SIGNOFF OPEN (goals: nets_rerouted 655 against 600); lock, frozen, faults and every other check passed; own checks passed
+     - +0.402
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,150 placed (275 added, 49 removed, 0 moved)
+   * - R31
+     - release 1.0, make signoff in R30's build folder: SIGNOFF PASS with lock, goals and record; own checks passed
+     - +0.402
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed

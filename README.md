@@ -4,21 +4,26 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, release 1.0.** `make signoff` rebuilt the full-size design from an empty build folder to GDS on commit beb9862 and ended with SIGNOFF PASS (run R27), and `signoff run --release` on the same layout passed as well (run R28). Every check of both modes (`func`, `shift`) at the slow, typical and fast corners with extracted parasitics passed, with DRC, LVS, antennas, the supply grid, IR drop and power, and the project's own checks. The RTL is frozen. `signoff/pending` is empty. The table gives each target against its measured figure and the run and commit that measured it (records in `runs/`).
+**Status: release 1.0 signed off; release 1.1 built and open on one item.** Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds and signs it off exactly as it was (run R31). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (see Release 1.1 below). Its sign-off run passed every check but one of its own ECO targets, the count of rerouted nets (655 against the plan's 600), which stands in `signoff/pending` (run R30). The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
-| core clock | 8.695 ns at the slow corner | setup slack +0.402 ns (slow, func); hold slack +0.027 ns (fast, func), at least +0.073 ns in shift | R27, beb9862 |
-| fabric clock | 20 ns | met in both modes at every corner | R27, beb9862 |
-| hit-to-output latency | at most 12 cycles | 10 cycles | R27, bench `workload` |
-| throughput per lane | at least 1.0 hit per cycle | 1.0 | R27, bench `workload` |
-| rebuild of both lanes at 75 % load | at most 15,999 cycles | 7,638 cycles | R27, bench `workload` |
-| outline | 1.3:1 at 52 % starting utilization; die area within 0.1 % of 2,173,300 um2 | 1.2997:1, 52.0 %, die 1671.36 x 1300.32 um (2,173,303 um2) | R27, own outline check and sign-off goal |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 1.965 ns mean insertion and 0.386 ns skew in sign-off; 2.150 ns latest and 0.391 ns over every register and macro pin in the project's clock check | R27, beb9862 |
-| static IR drop | 3 % per rail | 0.09 % (1.08 mV), power 35.87 mW on the workload | R27, beb9862 |
-| cells | about 31,000 placed (62,000 ceiling) | 23,589 synthesized, 32,918 placed with ties, buffers and the tree | R27, beb9862 |
-| wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.004 | R27, own correlation check |
-| setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,590 that met 0.3 ns at global route; worst +0.426 ns on the routed layout before the ECO | R27, own margin check (margins derived on R24) |
+| core clock | 8.695 ns at the slow corner | setup slack +0.402 ns (slow, func); hold slack +0.027 ns (fast, func), at least +0.073 ns in shift | 1.0, R27, beb9862 |
+| fabric clock | 20 ns | met in both modes at every corner | 1.0, R27, beb9862 |
+| hit-to-output latency | at most 12 cycles | 10 cycles | 1.0, R27, bench `workload` |
+| throughput per lane | at least 1.0 hit per cycle | 1.0 | 1.0, R27, bench `workload` |
+| rebuild of both lanes at 75 % load | at most 15,999 cycles | 7,638 cycles | 1.0, R27, bench `workload` |
+| outline | 1.3:1 at 52 % starting utilization; die area within 0.1 % of 2,173,300 um2 | 1.2997:1, 52.0 %, die 1671.36 x 1300.32 um (2,173,303 um2) | 1.0, R27, own outline check and sign-off goal |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 1.965 ns mean insertion and 0.386 ns skew in sign-off; 2.150 ns latest and 0.391 ns over every register and macro pin in the project's clock check | 1.0, R27, beb9862 |
+| static IR drop | 3 % per rail | 0.09 % (1.08 mV), power 35.87 mW on the workload | 1.0, R27, beb9862 |
+| cells | about 31,000 placed (62,000 ceiling) | 23,589 synthesized, 32,918 placed with ties, buffers and the tree | 1.0, R27, beb9862 |
+| wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.004 | 1.0, R27, own correlation check |
+| setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,590 that met 0.3 ns at global route; worst +0.426 ns on the routed layout before the ECO | 1.0, R27, own margin check (margins derived on R24) |
+| core clock, release 1.1 | 8.695 ns at the slow corner | setup slack +0.402 ns (slow, func), +0.516 ns on the worst path through the new logic; hold slack +0.028 ns (fast, func), at least +0.073 ns in shift | 1.1, R30, fec9d05 |
+| ECO: released cells moved | 0 (plan) | 0, and 0 resized | 1.1, R30, frozen check |
+| ECO: cells added, removed | at most 320, at most 100 (plan) | 275, 49 | 1.1, R30, frozen check |
+| ECO: nets rerouted | at most 600 (plan) | 655, open: 188 of them are released nets that the router moved around the new wires | 1.1, R30, frozen check |
+| static IR drop, power, release 1.1 | 3 % per rail | 0.09 %, 35.89 mW on the workload | 1.1, R30, fec9d05 |
 
 ## Building and testing
 
@@ -26,7 +31,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
@@ -67,3 +72,30 @@ Open points, each written down with its figure:
 - The global-route estimate reads short nets heavy (about twice the extracted capacitance under 2 fF); its effect on timing is judged by the setup margin check, which passes.
 - The fabric reset is released synchronously to `hclk` and resets the fabric flip-flops directly, unlike the plan's synchronizer, so that the first transfer after it is answered rather than lost.
 - The locked limits leave out the shift-mode port budgets, the drivers and loads, the scan budgets, `max_delay_ns` and the `rst_n` crossing. The project's sign-off configuration adds them, but nothing locks them.
+
+## Release 1.1
+
+Release 1.1 is commit fec9d05. Its ECO run from an empty build folder (R30) ended SIGNOFF OPEN, with every check passed and one of the ECO's own targets missed (`nets_rerouted`, see below), so release 1.1 is released but not signed off. Release 1.1 adds an interrupt on the full flags and the revision field of `ID`. `CTRL` bit 1 is `FULL_IRQ_EN` (read and write, reset 0), `irq` is high while (`STATUS.DONE` and `CTRL.IRQ_EN`) or (any bit of `FULL` and `CTRL.FULL_IRQ_EN`), through the same synchronizer into `hclk`, and `ID` bits [7:5] read 1. The change is an ECO on release 1.0's final layout, and release 1.0's RTL, scripts, constraints, model and testbench are unchanged. The RTL, model, testbench and interface changes are the patches in `eco/eco1/`, which make applies to a copy of the sources in `build/eco1/src`, where the patched interface document gives the exact behavior. The design plan (Release 1.1 ECO) gives the method, the targets and the scan decision, and the verification notes list the new bench run and the mutants.
+
+    make signoff          # release 1.0, rebuilt and signed off as released
+    make eco1-signoff     # release 1.0's layout, then the ECO, signoff/coypu_hcu_eco1.toml and the own checks
+
+`make eco1-signoff` builds release 1.0 as `make signoff` does (the two targets share those stages, so a build folder holds them once), synthesizes the patched RTL with release 1.0's script, copies the fan-in cones of the four changed pins and the new register into release 1.0's final database (165 cells, a tap buffer on each of the 103 released nets that feed them), removes the 49 gates that then drive nothing, places the new cells in free sites with every released cell locked, routes the changed nets and repairs timing with release 1.0's ECO script on the extraction. It then runs `signoff/coypu_hcu_eco1.toml`, whose `[frozen]` table starts from release 1.0's final database, and the own checks that apply to an ECO (clock, current, TopMetal2, scan, reset). The new register `u_regs.full_irq_enable` hangs on an existing leaf of the register file's gated clock (`clknet_5_10__leaf_u_regs_u_clock_gate_tap_north_clock`) and is not on a scan chain. `make eco1-report-paths` and `make eco1-picture` write the worst paths through the new cells and the picture below.
+
+![New cells of release 1.1 (red, enlarged) on release 1.0's placement](runs/eco1_cells.png)
+
+| Run | What ran | Result |
+|---|---|---|
+| R29 | `make eco1-signoff` on R27's build, commit b6828d1 | SIGNOFF FAIL on the frozen except list, `nets_rerouted` and the missing record row; own scan check failed on the off-chain register. All fixed or listed in fec9d05 |
+| R30 | `make eco1-signoff THREADS=8 RECORD=--record` from an empty build folder, commit fec9d05, in the checkout with the locked limits | SIGNOFF OPEN: 30 checks passed, lock, frozen, equiv, rtl, bench, gatesim, faults (12 mutants of the changed logic), timing, DRC and LVS among them; open: goals (`nets_rerouted` 655 against 600, listed in `signoff/pending`); not applicable: rebuilt, levels, record (written by this run). Own checks clock, current, TopMetal2, scan and reset passed. 64 minutes |
+| R31 | `make signoff THREADS=8` in the same build folder and checkout | release 1.0: SIGNOFF PASS, 30 checks passed, lock, goals and record among them; all own checks passed. Its final layout is byte-identical to R27's |
+
+Open points of release 1.1, each written down with its figure:
+
+- `nets_rerouted` is 655 against the plan's 600 (`signoff/pending`). The ECO adds 275 nets, removes 49 and changes the pins of 146 released ones, and the detailed router rerouted another 188 released nets around the new wires, which the plan's estimate left out.
+- The new register is off the scan chains. The chains miss 12 stuck-at faults on its pins and on the two pins that it drives, it is unknown at capture, and release 1.1 needs new scan patterns (design plan, Release 1.1 ECO).
+- The functional ECO repairs the new nets on the global-route estimate, which put the launching clock of the worst new path 0.57 ns early against the extraction, so release 1.0's ECO script had to repair that path in its first round (R29).
+- No formal proof shows that the other register-file flip-flops hold their values in the extra cycles in which the clock gate now opens. That rests on the RTL and on release 1.0's bench runs, which pass on the patched RTL and the ECO's netlist.
+- Two rows of Requests that meet are not tested, because no port sequence lines the events up in one `clk` cycle (verification notes, Release 1.1).
+- The Liberty and SDC views were not rebuilt from the release 1.1 layout. The input capacitance of `rst_n` and `test_mode` grows by one tap buffer's load (integration notes, Release 1.1).
+
