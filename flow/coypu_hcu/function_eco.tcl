@@ -119,29 +119,11 @@ foreach name [dict get $patch nets] {
   dict set nets $name [odb::dbNet_create $block $name]
 }
 
-# Tap a released net for the new logic
-# Each released net that feeds the new logic gains one load, a buffer beside its
-# driver, and the new loads hang on the buffer's net. The released net then keeps
-# its fanout within the limit, and repair can buffer the new nets without
-# touching a released one.
-set taps {}
+# Note each released net that feeds the new logic, with its driver's place
+set sources {}
 set tap_cells {}
-proc tap_net { reference source_net x y } {
-  global taps tap_cells block db platform
-  if { [dict exists $taps $reference] } {
-    return [dict get $taps $reference]
-  }
-  lassign $platform(buffer) master input output
-  set name eco1_tap_[dict size $taps]
-  set tap [odb::dbInst_create $block [$db findMaster $master] $name]
-  [$tap findITerm $input] connect $source_net
-  set net [odb::dbNet_create $block ${name}_net]
-  [$tap findITerm $output] connect $net
-  $tap setLocation $x $y
-  $tap setPlacementStatus PLACED
-  lappend ::added $tap
-  lappend tap_cells $tap
-  dict set taps $reference $net
+proc source_net { net x y } {
+  dict set ::sources [$net getName] [list $x $y]
   return $net
 }
 
@@ -163,7 +145,7 @@ proc patch_net { reference inst_name } {
         set net [odb::dbNet_create $block eco1_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]]
         $iterm connect $net
       }
-      return [tap_net $reference $net {*}[pin_position $iterm]]
+      return [source_net $net {*}[pin_position $iterm]]
     }
     port {
       set bterm [$block findBTerm $value]
@@ -171,7 +153,7 @@ proc patch_net { reference inst_name } {
         utl::error FLW 73 "port $value has no net"
       }
       set box [$bterm getBBox]
-      return [tap_net $reference [$bterm getNet] [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+      return [source_net [$bterm getNet] [expr { ([$box xMin] + [$box xMax]) / 2 }] \
         [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     }
     const {
@@ -348,17 +330,6 @@ foreach entry [lsort -index 0 $removed] {
 }
 report_line "[llength $added] cells added, [llength $removed] removed, $dead_nets nets removed"
 
-# Check that each tapped released net stays within the fanout limit
-set fullest 0
-foreach tap $tap_cells {
-  set source_net [[$tap findITerm [lindex $platform(buffer) 1]] getNet]
-  set loads [net_loads $source_net]
-  set fullest [expr { max($fullest, $loads) }]
-  if { $loads > $max_fanout } {
-    utl::error FLW 81 "released net [$source_net getName] has $loads loads with its tap, over the limit of $max_fanout"
-  }
-}
-report_line "[llength $tap_cells] released nets tapped, at most $fullest loads each with the tap"
 
 # Start each new cell at the mean of the pins it connects to
 # The new cells are moved a few times to the mean of their neighbours, old and
@@ -392,6 +363,55 @@ for { set pass 0 } { $pass < $eco_patch(spread_passes) } { incr pass } {
     }
   }
 }
+
+# Tap the released nets whose new loads lie far off or would overload them
+# Such a net gains one load, a buffer beside its driver, and its new loads move to
+# the buffer's net, which repair may change while the released net stays as it
+# was. A new load near the driver joins the released net directly.
+set tap_distance [expr { round($eco_patch(tap_distance) * $dbu) }]
+lassign $platform(buffer) buffer_master buffer_input buffer_output
+dict for {name position} $sources {
+  set net [$block findNet $name]
+  lassign $position x y
+  set new_loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![dict exists $before [[$iterm getInst] getName]] } {
+      lappend new_loads $iterm
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if { abs($load_x - $x) + abs($load_y - $y) > $tap_distance } {
+        set far 1
+      }
+    }
+  }
+  if { !$far && [net_loads $net] <= $max_fanout } {
+    continue
+  }
+  set tap_name eco1_tap_[llength $tap_cells]
+  set tap [odb::dbInst_create $block [$db findMaster $buffer_master] $tap_name]
+  set tap_net [odb::dbNet_create $block ${tap_name}_net]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm $buffer_input] connect $net
+  [$tap findITerm $buffer_output] connect $tap_net
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend added $tap
+  lappend tap_cells $tap
+}
+
+# Check that each released source net stays within the fanout limit
+set fullest 0
+dict for {name position} $sources {
+  set loads [net_loads [$block findNet $name]]
+  set fullest [expr { max($fullest, $loads) }]
+  if { $loads > $max_fanout } {
+    utl::error FLW 81 "released net $name has $loads loads, over the limit of $max_fanout"
+  }
+}
+report_line "[dict size $sources] released nets feed the new logic, [llength $tap_cells] of them through a tap, at most $fullest loads each"
 
 # Hang the new registers on their clock and reset leaves
 # A new register takes its clock and reset from the leaf net of a register that
