@@ -390,7 +390,7 @@ check-reset:
 # Each check runs on an input made wrong on purpose and must fail with the named symptom.
 BAD := $(CHECK_CASES)
 BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-correlation \
-  bad-input-margin bad-input-scan bad-input-reset
+  bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold
 .PHONY: $(BAD_INPUTS)
 
 own-checks-bad-inputs:
@@ -589,15 +589,17 @@ eco1-signoff: $(ECO1_FINAL_GDS) $(ECO1_VIEWS)/coypu_hcu.v $(ECO1_DESIGN) $(ECO1_
 	$(MAKE) --no-print-directory eco1-own-checks || status=1 ; \
 	exit $$status
 
-# Own checks that apply to an ECO: clock, current, TopMetal2, scan and reset
+# Own checks that apply to an ECO: the register-file hold proof, clock, current, TopMetal2, scan and reset
 # The outline, stage margins and wire correlation judge stages that the ECO does
 # not run again, so they stay with release 1.0's build.
 eco1-own-checks:
 	@mkdir -p $(ECO1)/checks/logs
+	status=0 ; $(MAKE) --no-print-directory check-eco1-hold || status=1 ; \
 	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
 	  check-reset CHECKS=$(ECO1)/checks FINAL_DB=$(ECO1_FINAL_DB) FINAL_GDS=$(ECO1_FINAL_GDS) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
 	  SCAN_NETLIST=$(ECO1_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt SCAN_OFF_CHAIN=eco/eco1/new_registers.txt \
-	  RESET_DESIGN=$(ECO1_DESIGN)
+	  RESET_DESIGN=$(ECO1_DESIGN) || status=1 ; \
+	exit $$status
 
 # Sign-off groups of the ECO's configuration run in CI
 eco1-bench: $(ECO1_DESIGN)
@@ -627,3 +629,27 @@ eco1-picture: $(ECO1)/eco1_cells.png
 $(ECO1)/eco1_cells.png: $(ECO1_FINAL_GDS) flow/scripts/eco_picture.py
 	$(CHECK_ODB_PYTHON) flow/scripts/eco_picture.py dump --db $(ECO1_FINAL_DB) --start $(FINAL_DB) --boxes $(ECO1)/eco1_cells.json
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/eco_picture.py draw --boxes $(ECO1)/eco1_cells.json --out $@
+
+# Register file hold proof of release 1.1
+# The clock gate of hcu_regs also opens when the interrupt level changes. The proof
+# shows that such an edge loads every other flop of the register file with its own value.
+ECO1_CHECKS := $(ECO1)/checks
+ECO1_HOLD_BAD := $(ECO1_CHECKS)/cases/eco1_hold
+.PHONY: check-eco1-hold bad-input-eco1-hold
+
+check-eco1-hold: $(ECO1_DESIGN)
+	@mkdir -p $(ECO1_CHECKS)/logs
+	$(PYTHON) flow/checks/eco1_hold.py --sby flow/checks/eco1_hold.sby --out $(ECO1_CHECKS)/eco1_hold \
+	  | tee $(ECO1_CHECKS)/logs/eco1_hold.log
+
+# min_count loaded on its address alone, without the write strobe
+bad-input-eco1-hold: $(ECO1_DESIGN)
+	@mkdir -p $(ECO1_HOLD_BAD)
+	grep -qF "end else if (write_select[REGISTER_MIN_COUNT]) begin" $(ECO1_SRC)/rtl/hcu_regs.sv
+	sed 's/else if (write_select\[REGISTER_MIN_COUNT\])/else if (register_index == REGISTER_MIN_COUNT)/' \
+	  $(ECO1_SRC)/rtl/hcu_regs.sv > $(ECO1_HOLD_BAD)/hcu_regs.sv
+	sed 's#^build/eco1/src/rtl/hcu_regs.sv$$#$(ECO1_HOLD_BAD)/hcu_regs.sv#' flow/checks/eco1_hold.sby > $(ECO1_HOLD_BAD)/eco1_hold.sby
+	grep -qF "$(ECO1_HOLD_BAD)/hcu_regs.sv" $(ECO1_HOLD_BAD)/eco1_hold.sby
+	$(EXPECT_FAILURE) --name "eco1 hold with min_count loaded without a write" --says "FAIL min_count" \
+	  --log $(ECO1_HOLD_BAD)/eco1_hold.log -- \
+	  $(PYTHON) flow/checks/eco1_hold.py --sby $(ECO1_HOLD_BAD)/eco1_hold.sby --out $(ECO1_HOLD_BAD)/run

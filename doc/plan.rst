@@ -347,14 +347,15 @@ Release 1.1 adds an interrupt on the full flags (``CTRL.FULL_IRQ_EN``) and the r
 
 In the register file, one register is added (``u_regs.full_irq_enable``, a ``sg13g2_dfrbpq_1`` with the core reset), and the interrupt level takes both sources. The level is clocked by the register file's gated clock, so the clock gate's enable gains a term for a cycle in which the level changes, because a full flag can change it without a register write. The read mux gains ``CTRL`` bit 1 and the revision constant in ``ID`` bit 5. Four existing pins therefore get new fan-in cones: ``u_regs.irq_level/D``, the clock gate's ``GATE`` pin, and ``u_bridge.response_data[1]/D`` and ``[5]/D``, which register the read data. ``eco/eco1/endpoints.txt`` lists them and ``eco/eco1/new_registers.txt`` the new register.
 
-The sign-off's equivalence check proves that the final netlist equals the resynthesized one, register by register. It does not compare the patched design with release 1.0. That no other register changes its behavior rests on the RTL, in which every other flip-flop of the register file holds its value unless written, so the extra cycles in which the clock gate now opens change nothing, and on the runs of release 1.0's testbench, which all pass on the patched RTL and on the ECO's final netlist. No formal proof of that property was run.
+The sign-off's equivalence check proves that the final netlist equals the resynthesized one, register by register. It does not compare the patched design with release 1.0. That no other register changes its behavior in the extra cycles in which the clock gate now opens is proved on the patched RTL by ``make check-eco1-hold``, part of the ECO's own checks: in every cycle without a register write, the end of a rebuild, a timeout or a reset, every flip-flop of the register file but ``irq_level`` loads its own value (SBY, k-induction with z3, and a cover run that reaches a level change in such a cycle, so the proof is not vacuous). The runs of release 1.0's testbench also pass on the patched RTL and on the ECO's final netlist. The proof covers the RTL, not the netlist or the clock gate cell's timing.
 
 The ECO runs in these steps:
 
 #. Synthesize the patched RTL with ``flow/synth.tcl`` and release 1.0's settings.
 #. Copy the fan-in cones of the four pins and the new register from the new netlist, back to registers, macros, clock gates, ports and constants (``flow/scripts/eco_cones.py``). On the patched RTL of this release the cones hold 165 cells.
-#. In release 1.0's final database, create the cones, move the four pins to them and remove the gates that then drive nothing. Each released net that feeds a cone gains a single tap buffer beside its driver, so that the new loads hang on a new net that repair may change. A tapped net gains one load, and the step stops if one then goes over the fanout limit of 8 (on this release the fullest has 8).
-#. Place the new cells at the mean of the pins they connect to, then hang the new register on the leaf of the register file's gated clock tree with room under the fanout limit that lies nearest to its place, and on the nearest core-reset net with room. No clock buffer is added and no tree cell moves.
+#. In release 1.0's final database, create the cones, move the four pins to them and remove the gates that then drive nothing.
+#. Place the new cells at the mean of the pins they connect to. A released net whose new loads lie more than 50 um from its driver (``eco_patch(tap_distance)``), or would take it over the fanout limit of 8, then feeds them through a single tap buffer beside its driver, so that the long new wire is a new net that repair may change. A near load joins the released net directly. The step stops if a released net then goes over the fanout limit (on this release 56 of the 103 released source nets get a tap, and the fullest has 8 loads).
+#. Hang the new register on the leaf of the register file's gated clock tree with room under the fanout limit that lies nearest to its place, and on the nearest core-reset net with room. No clock buffer is added and no tree cell moves.
 #. Legalize the new cells in free sites with every released cell locked, repair slew, capacitance and setup of the new nets on the global route with every released cell and net marked do-not-touch, route the changed nets incrementally and repair antennas (``flow/coypu_hcu/function_eco.tcl``).
 #. Repair timing in rounds on the extraction with release 1.0's ECO script, unchanged, then fill and write the GDS.
 
@@ -373,7 +374,7 @@ The new register is left off the scan chains, so that the chains, their order an
      - no released cell may move
    * - ``cells_added``
      - at most 320
-     - 165 cone cells, 1 register, 103 taps (one for each released source net of the cones) and up to 50 repair and hold buffers
+     - 165 cone cells, 1 register, up to 103 taps (one for each released source net of the cones) and up to 50 repair and hold buffers
    * - ``cells_removed``
      - at most 100
      - the gates that only the old cones of the four pins used, about 50, and their buffers
@@ -381,4 +382,4 @@ The new register is left off the scan chains, so that the chains, their order an
      - at most 600
      - the new nets (about 170 in the cones, 103 tap nets, the repair nets) and the released nets that gain or lose a pin
 
-The first whole run (R29) met every target but ``nets_rerouted``: 655. The ECO itself adds 275 nets, removes 49 and changes the pins of 146 released ones (470 in all), within the estimate, but the detailed router also rerouted 188 released nets whose pins did not change, around the new wires, and the estimate left those out. The target stands, and the miss is listed as an open item.
+The first whole runs (R29, R30) tapped every released source net and met every target but ``nets_rerouted``: 655. The ECO itself added 275 nets, removed 49 and changed the pins of 146 released ones (470 in all), within the estimate, but the detailed router also rerouted 188 released nets whose pins did not change, within a median 7.6 um of the new cells, and the estimate left those out. The targets were kept, and the ECO now taps only the released nets whose new loads lie far off or would overload them, which gave 225 cells added and 574 nets rerouted (R32).

@@ -78,6 +78,8 @@ The release 1.1 testbench is release 1.0's with the patch ``eco/eco1/bench.patch
 
 The bench sees neither the ``clk`` edge at which a register write acts nor the end of a rebuild's pass 1 at the ports, so a write is checked against bounds in ``hclk`` edges and a flag's clearing against the hits around it. Two rows of Requests that meet are not tested, because no port sequence lines the two events up in one ``clk`` cycle: a ``CTRL`` write in the cycle in which a flag is set or cleared, and the end of a rebuild in the cycle in which a flag is set or cleared. The exact edge checks resolve to ``hclk`` edges, so a level one ``clk`` cycle late is caught only when an ``hclk`` edge falls between the two ``clk`` edges, which it does with seed 1.
 
+``make check-eco1-hold`` proves on the patched RTL that the register file's other flip-flops hold their values in the extra cycles in which its clock gate now opens (``flow/checks/eco1_hold.sby``, with a cover run against a vacuous proof), and ``make bad-input-eco1-hold`` shows it failing on ``min_count`` loaded on its address without the write strobe.
+
 Twelve mutants of the changed logic (``tests/cases/eco1/``) are listed as faults of the release 1.1 sign-off configuration. ``signoff run signoff/coypu_hcu_eco1.toml --only faults`` found every one caught by the bench: the ``FULL_IRQ_EN`` write bit and reset value, the OR of the full flags (an AND, and lane 0 alone), each term and operator of the interrupt level, the clock enable without its level-change term and with a term for any set flag, the ``CTRL`` read-back bit and the revision. A mutant that uses the stored enables in the level instead of the newly written ones only delays ``irq`` by one ``clk`` cycle after a write, which no port check can see, so it is not among them.
 
 Own checks
@@ -103,6 +105,8 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
    * - ``check-margin``
      - a setup margin per stage such that no endpoint meeting its global-route margin fails after extraction
    * - ``check-scan``
-     - a shift simulation through every scan chain of the final netlist
+     - a shift simulation through every scan chain of the final netlist; for release 1.1 the new register is listed as off the chains on purpose
    * - ``check-reset``
      - four-state simulation in Icarus: no control output unknown after each reset
+   * - ``check-eco1-hold`` (release 1.1)
+     - a proof on the patched register file that no flip-flop but ``irq_level`` changes in a cycle that release 1.0's clock enable leaves out

@@ -104,3 +104,5 @@ Worst paths through the new cells (``make eco1-report-paths``, sign-off's extrac
 The path into the clock gate's enable starts on a full flag of lane 0, crosses the coefficient tables to the register file and runs 550 um west to the clock gate, which sits at the root of the register file's gated branch and so sees the clock early. ``runs/eco1_cells.png`` shows the new cells.
 
 Not checked in these runs: density and the kit's extra DRC rules, the ECO's Liberty and SDC views (not written), the stage margins and the wire correlation on the ECO's layout (the ECO reruns no stage that they judge, so they stay with release 1.0's build, where R31 passed them), and the outline (unchanged, checked by the frozen outline item). The lock check ran in both runs.
+
+The miss of ``nets_rerouted`` led to the tap rule of commit ffae986: a released net feeds its new loads through a tap only where they lie more than 50 um from its driver or would take it over the fanout limit. The 188 rerouted neighbours lay within a median 7.6 um of a new cell, and 103 taps stood beside their drivers in dense logic. On release 1.0's database that rule gave 56 taps, 225 cells added and 574 nets rerouted, and release 1.0's timing ECO found its first round clean. Runs R32 and R33 repeat R30 and R31 with it.

@@ -80,7 +80,7 @@ Release 1.1 is commit fec9d05. Its ECO run from an empty build folder (R30) ende
     make signoff          # release 1.0, rebuilt and signed off as released
     make eco1-signoff     # release 1.0's layout, then the ECO, signoff/coypu_hcu_eco1.toml and the own checks
 
-`make eco1-signoff` builds release 1.0 as `make signoff` does (the two targets share those stages, so a build folder holds them once), synthesizes the patched RTL with release 1.0's script, copies the fan-in cones of the four changed pins and the new register into release 1.0's final database (165 cells, a tap buffer on each of the 103 released nets that feed them), removes the 49 gates that then drive nothing, places the new cells in free sites with every released cell locked, routes the changed nets and repairs timing with release 1.0's ECO script on the extraction. It then runs `signoff/coypu_hcu_eco1.toml`, whose `[frozen]` table starts from release 1.0's final database, and the own checks that apply to an ECO (clock, current, TopMetal2, scan, reset). The new register `u_regs.full_irq_enable` hangs on an existing leaf of the register file's gated clock (`clknet_5_10__leaf_u_regs_u_clock_gate_tap_north_clock`) and is not on a scan chain. `make eco1-report-paths` and `make eco1-picture` write the worst paths through the new cells and the picture below.
+`make eco1-signoff` builds release 1.0 as `make signoff` does (the two targets share those stages, so a build folder holds them once), synthesizes the patched RTL with release 1.0's script, copies the fan-in cones of the four changed pins and the new register into release 1.0's final database (165 cells, and a tap buffer on each released net whose new loads lie over 50 um from its driver, 56 of the 103), removes the 49 gates that then drive nothing, places the new cells in free sites with every released cell locked, routes the changed nets and repairs timing with release 1.0's ECO script on the extraction. It then runs `signoff/coypu_hcu_eco1.toml`, whose `[frozen]` table starts from release 1.0's final database, and the own checks that apply to an ECO (clock, current, TopMetal2, scan, reset, and the register-file hold proof). The new register `u_regs.full_irq_enable` hangs on an existing leaf of the register file's gated clock (`clknet_5_10__leaf_u_regs_u_clock_gate_tap_north_clock`) and is not on a scan chain. `make eco1-report-paths` and `make eco1-picture` write the worst paths through the new cells and the picture below.
 
 ![New cells of release 1.1 (red, enlarged) on release 1.0's placement](runs/eco1_cells.png)
 
@@ -95,7 +95,7 @@ Open points of release 1.1, each written down with its figure:
 - `nets_rerouted` is 655 against the plan's 600 (`signoff/pending`). The ECO adds 275 nets, removes 49 and changes the pins of 146 released ones, and the detailed router rerouted another 188 released nets around the new wires, which the plan's estimate left out.
 - The new register is off the scan chains. The chains miss 12 stuck-at faults on its pins and on the two pins that it drives, it is unknown at capture, and release 1.1 needs new scan patterns (design plan, Release 1.1 ECO).
 - The functional ECO repairs the new nets on the global-route estimate, which put the launching clock of the worst new path 0.57 ns early against the extraction, so release 1.0's ECO script had to repair that path in its first round (R29).
-- No formal proof shows that the other register-file flip-flops hold their values in the extra cycles in which the clock gate now opens. That rests on the RTL and on release 1.0's bench runs, which pass on the patched RTL and the ECO's netlist.
+- The proof that the other register-file flip-flops hold their values in the extra cycles in which the clock gate now opens (`make check-eco1-hold`) covers the patched RTL only. On the netlist that rests on the equivalence check and the bench runs.
 - Two rows of Requests that meet are not tested, because no port sequence lines the events up in one `clk` cycle (verification notes, Release 1.1).
 - The Liberty and SDC views were not rebuilt from the release 1.1 layout. The input capacitance of `rst_n` and `test_mode` grows by one tap buffer's load (integration notes, Release 1.1).
 
