@@ -273,7 +273,7 @@ The following figures rest on models or a single extraction, or were not checked
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's layout with the full-flag interrupt and the ID revision added by an ECO (see the design plan, Release 1.1 ECO). Ports, pins, pin order, outline, supply grid, clock tree and the placement of every released cell are those of release 1.0, so the floorplan, pin, supply and layer notes above apply unchanged. ``make eco1-signoff`` writes the layout's GDS, LEF abstract and netlist into ``build/eco1/views/``. The ECO changes no register at a port. It adds one load to the nets of two input ports, ``rst_n`` and ``test_mode``, whose values the new logic reads through a tap buffer (one ``sg13g2_buf_1`` input and its wire each), and leaves every other port net as it was. The Liberty models and the mode constraints were not rebuilt from the release 1.1 layout, so use release 1.0's, and note that their input capacitance of ``rst_n`` and ``test_mode`` is short by that load.
+Release 1.1 is release 1.0's layout with the full-flag interrupt and the ID revision added by an ECO (see the design plan, Release 1.1 ECO). Ports, pins, pin order, outline, supply grid, clock tree and the placement of every released cell are those of release 1.0, so the floorplan, pin, supply and layer notes above apply unchanged. ``make eco1-signoff`` writes the layout's GDS, LEF abstract and netlist into ``build/eco1/views/``. The ECO changes no register at a port. It adds one load to the nets of two input ports, ``rst_n`` and ``test_mode``, whose values the new logic reads through a tap buffer (one ``sg13g2_buf_1`` input and its wire each, and on ``test_mode`` also one antenna diode that the ECO's antenna repair added, run R32), and leaves every other port net as it was. The Liberty models and the mode constraints were not rebuilt from the release 1.1 layout, so use release 1.0's, and note that their input capacitance of ``rst_n`` and ``test_mode`` is short by that load.
 
 Software written for release 1.0 must write 0 to the unused bits of ``CTRL``. On release 1.1 a 1 in bit 1 enables the full-flag interrupt, which then stays high until a rebuild clears every full flag, even after ``DONE`` is cleared. Read the revision in ``ID`` bits [7:5] before you set ``FULL_IRQ_EN``. A handler should read ``STATUS`` and ``FULL`` and accept an interrupt whose cause is already gone (interface document, Interrupt).
 

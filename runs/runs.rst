@@ -206,3 +206,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 32,918 placed
+   * - R32
+     - release 1.1 ECO with taps only for far loads, make eco1-signoff from an empty build folder: SIGNOFF PASS, lock, frozen, goals (574 nets rerouted) and every other check; own checks passed, the hold proof among them
+     - +0.146
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,098 placed (225 added, 49 removed, 0 moved)
+   * - R33
+     - release 1.0, make signoff in R32's build folder: SIGNOFF PASS with lock, goals and record; own checks passed
+     - +0.402
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed

@@ -18,16 +18,16 @@ coypu_hcu,wire_length_um,2.08377e+06
 coypu_hcu_eco1,bench_lane_hits_per_cycle,1
 coypu_hcu_eco1,bench_latency_cycles,10
 coypu_hcu_eco1,bench_rebuild_cycles,7638
-coypu_hcu_eco1,cell_area_um2,506934
+coypu_hcu_eco1,cell_area_um2,506522
 coypu_hcu_eco1,core_area_um2,2.04689e+06
 coypu_hcu_eco1,die_area_um2,2.1733e+06
 coypu_hcu_eco1,excepted_endpoints,1484
 coypu_hcu_eco1,exceptions,17
-coypu_hcu_eco1,hold_slack_ns,0.028134
+coypu_hcu_eco1,hold_slack_ns,0.028124
 coypu_hcu_eco1,max_delays_ns,8
 coypu_hcu_eco1,period_ns,8.695
-coypu_hcu_eco1,power_mw,35.8875
-coypu_hcu_eco1,setup_slack_ns,0.402497
+coypu_hcu_eco1,power_mw,35.8872
+coypu_hcu_eco1,setup_slack_ns,0.145756
 coypu_hcu_eco1,synth_cells,23561
 coypu_hcu_eco1,timed_endpoints,17968
-coypu_hcu_eco1,wire_length_um,2.10321e+06
+coypu_hcu_eco1,wire_length_um,2.10155e+06

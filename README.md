@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.0 signed off; release 1.1 built and open on one item.** Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds and signs it off exactly as it was (run R31). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (see Release 1.1 below). Its sign-off run passed every check but one of its own ECO targets, the count of rerouted nets (655 against the plan's 600), which stands in `signoff/pending` (run R30). The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, release 1.0 and release 1.1.** Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (run R33). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (see Release 1.1 below), and `make eco1-signoff` from an empty build folder ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check and the ECO's targets among the passed checks, and all own checks passed (run R32). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -19,11 +19,11 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 | cells | about 31,000 placed (62,000 ceiling) | 23,589 synthesized, 32,918 placed with ties, buffers and the tree | 1.0, R27, beb9862 |
 | wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.004 | 1.0, R27, own correlation check |
 | setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,590 that met 0.3 ns at global route; worst +0.426 ns on the routed layout before the ECO | 1.0, R27, own margin check (margins derived on R24) |
-| core clock, release 1.1 | 8.695 ns at the slow corner | setup slack +0.402 ns (slow, func), +0.516 ns on the worst path through the new logic; hold slack +0.028 ns (fast, func), at least +0.073 ns in shift | 1.1, R30, fec9d05 |
-| ECO: released cells moved | 0 (plan) | 0, and 0 resized | 1.1, R30, frozen check |
-| ECO: cells added, removed | at most 320, at most 100 (plan) | 275, 49 | 1.1, R30, frozen check |
-| ECO: nets rerouted | at most 600 (plan) | 655, open: 188 of them are released nets that the router moved around the new wires | 1.1, R30, frozen check |
-| static IR drop, power, release 1.1 | 3 % per rail | 0.09 %, 35.89 mW on the workload | 1.1, R30, fec9d05 |
+| core clock, release 1.1 | 8.695 ns at the slow corner | setup slack +0.146 ns (slow, func), on the new path from a full flag into the register file's clock gate; hold slack +0.028 ns (fast, func), at least +0.073 ns in shift | 1.1, R32, ffae986 |
+| ECO: released cells moved | 0 (plan) | 0, and 0 resized | 1.1, R32, frozen check |
+| ECO: cells added, removed | at most 320, at most 100 (plan) | 225, 49 | 1.1, R32, frozen check |
+| ECO: nets rerouted | at most 600 (plan) | 574 (655 in R30, before taps were limited to far loads) | 1.1, R32, frozen check |
+| static IR drop, power, release 1.1 | 3 % per rail | 0.09 %, 35.89 mW on the workload | 1.1, R32, ffae986 |
 
 ## Building and testing
 
@@ -75,7 +75,7 @@ Open points, each written down with its figure:
 
 ## Release 1.1
 
-Release 1.1 is commit fec9d05. Its ECO run from an empty build folder (R30) ended SIGNOFF OPEN, with every check passed and one of the ECO's own targets missed (`nets_rerouted`, see below), so release 1.1 is released but not signed off. Release 1.1 adds an interrupt on the full flags and the revision field of `ID`. `CTRL` bit 1 is `FULL_IRQ_EN` (read and write, reset 0), `irq` is high while (`STATUS.DONE` and `CTRL.IRQ_EN`) or (any bit of `FULL` and `CTRL.FULL_IRQ_EN`), through the same synchronizer into `hclk`, and `ID` bits [7:5] read 1. The change is an ECO on release 1.0's final layout, and release 1.0's RTL, scripts, constraints, model and testbench are unchanged. The RTL, model, testbench and interface changes are the patches in `eco/eco1/`, which make applies to a copy of the sources in `build/eco1/src`, where the patched interface document gives the exact behavior. The design plan (Release 1.1 ECO) gives the method, the targets and the scan decision, and the verification notes list the new bench run and the mutants.
+Release 1.1 is commit ffae986. Its ECO run from an empty build folder (R32) ended with SIGNOFF PASS on `signoff/coypu_hcu_eco1.toml`, and `make signoff` in the same build folder still signed off release 1.0 (R33). Later commits add the register-file hold proof to the ECO's own checks (which R32's own checks already ran) and change documents and run records. Release 1.1 adds an interrupt on the full flags and the revision field of `ID`. `CTRL` bit 1 is `FULL_IRQ_EN` (read and write, reset 0), `irq` is high while (`STATUS.DONE` and `CTRL.IRQ_EN`) or (any bit of `FULL` and `CTRL.FULL_IRQ_EN`), through the same synchronizer into `hclk`, and `ID` bits [7:5] read 1. The change is an ECO on release 1.0's final layout, and release 1.0's RTL, scripts, constraints, model and testbench are unchanged. The RTL, model, testbench and interface changes are the patches in `eco/eco1/`, which make applies to a copy of the sources in `build/eco1/src`, where the patched interface document gives the exact behavior. The design plan (Release 1.1 ECO) gives the method, the targets and the scan decision, and the verification notes list the new bench run and the mutants.
 
     make signoff          # release 1.0, rebuilt and signed off as released
     make eco1-signoff     # release 1.0's layout, then the ECO, signoff/coypu_hcu_eco1.toml and the own checks
@@ -87,15 +87,17 @@ Release 1.1 is commit fec9d05. Its ECO run from an empty build folder (R30) ende
 | Run | What ran | Result |
 |---|---|---|
 | R29 | `make eco1-signoff` on R27's build, commit b6828d1 | SIGNOFF FAIL on the frozen except list, `nets_rerouted` and the missing record row; own scan check failed on the off-chain register. All fixed or listed in fec9d05 |
-| R30 | `make eco1-signoff THREADS=8 RECORD=--record` from an empty build folder, commit fec9d05, in the checkout with the locked limits | SIGNOFF OPEN: 30 checks passed, lock, frozen, equiv, rtl, bench, gatesim, faults (12 mutants of the changed logic), timing, DRC and LVS among them; open: goals (`nets_rerouted` 655 against 600, listed in `signoff/pending`); not applicable: rebuilt, levels, record (written by this run). Own checks clock, current, TopMetal2, scan and reset passed. 64 minutes |
+| R30 | `make eco1-signoff THREADS=8 RECORD=--record` from an empty build folder, commit fec9d05, in the checkout with the locked limits | SIGNOFF OPEN: 30 checks passed, lock, frozen, equiv, rtl, bench, gatesim, faults (12 mutants of the changed logic), timing, DRC and LVS among them; open: goals (`nets_rerouted` 655 against 600, listed in `signoff/pending`); not applicable: rebuilt, levels, record (written by this run). Own checks clock, current, TopMetal2, scan and reset passed. 64 minutes. The miss led to the tap rule of ffae986 |
 | R31 | `make signoff THREADS=8` in the same build folder and checkout | release 1.0: SIGNOFF PASS, 30 checks passed, lock, goals and record among them; all own checks passed. Its final layout is byte-identical to R27's |
+| R32 | `make eco1-signoff THREADS=8 RECORD=--record` from an empty build folder, commit ffae986 (taps only for far loads), in the checkout with the locked limits | SIGNOFF PASS: 31 checks passed, lock, frozen, goals (225 added, 49 removed, 0 moved, 574 rerouted), equiv, rtl, bench, gatesim, faults, timing, DRC and LVS among them; not applicable: rebuilt, levels, record (written by this run). Own checks passed: hold proof, clock, current, TopMetal2, scan, reset. 61 minutes |
+| R33 | `make signoff THREADS=8` in the same build folder and checkout | release 1.0: SIGNOFF PASS, 30 checks passed, lock, goals and record among them; all own checks passed; final layout byte-identical to R27's |
 
 Open points of release 1.1, each written down with its figure:
 
-- `nets_rerouted` is 655 against the plan's 600 (`signoff/pending`). The ECO adds 275 nets, removes 49 and changes the pins of 146 released ones, and the detailed router rerouted another 188 released nets around the new wires, which the plan's estimate left out.
+- Release 1.1's worst setup path is its own, from a full flag of lane 0 into the register file's clock gate: +0.146 ns, against release 1.0's +0.402 ns. A `sg13g2_buf_1` tap and a `sg13g2_nand3_1` drive 0.18 pF and 0.10 pF on it (R32's record). Release 1.0's ECO script found the round clean and did not repair it.
 - The new register is off the scan chains. The chains miss 12 stuck-at faults on its pins and on the two pins that it drives, it is unknown at capture, and release 1.1 needs new scan patterns (design plan, Release 1.1 ECO).
-- The functional ECO repairs the new nets on the global-route estimate, which put the launching clock of the worst new path 0.57 ns early against the extraction, so release 1.0's ECO script had to repair that path in its first round (R29).
+- The functional ECO repairs the new nets on the global-route estimate, which put the launching clock of the worst new path 0.57 ns early against the extraction in R29. There the first extracted round read -0.432 ns and release 1.0's ECO script repaired it. With taps only for far loads the first round was clean (R32).
 - The proof that the other register-file flip-flops hold their values in the extra cycles in which the clock gate now opens (`make check-eco1-hold`) covers the patched RTL only. On the netlist that rests on the equivalence check and the bench runs.
 - Two rows of Requests that meet are not tested, because no port sequence lines the events up in one `clk` cycle (verification notes, Release 1.1).
-- The Liberty and SDC views were not rebuilt from the release 1.1 layout. The input capacitance of `rst_n` and `test_mode` grows by one tap buffer's load (integration notes, Release 1.1).
-
+- The Liberty and SDC views were not rebuilt from the release 1.1 layout. The input capacitance of `rst_n` and `test_mode` grows by one tap buffer's load, and that of `test_mode` also by an antenna diode (integration notes, Release 1.1).
+- Neither run checked density or the kit's extra DRC rules, as for release 1.0.
