@@ -157,3 +157,58 @@ The floorplan's crossing channel between each second center table and its coeffi
      - minor
      - The budget row gives the lead as built (0.1 ns) and says that the inputs lose it.
      - Sign-off's setup and hold on every macro pin
+
+Release 1.1 ECO
+---------------
+
+The plan for the full-flag interrupt and the ID revision (design plan, Release 1.1 ECO) was reviewed from the requirements, the patched interface document and the plan alone, before the first whole run of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The interface document said that ``irq`` follows the level at the second ``hclk`` edge. With the gated clock's latency, clock-to-output and the crossing's route, a level that changes shortly before an ``hclk`` edge is first sampled one edge later, so in silicon it can be the third.
+     - minor
+     - The document gives the second or third edge, and the second in a simulation without delays.
+     - Bench ``interrupt`` (exact second edge without delays), sign-off's gate-level runs
+   * - E2
+     - Because a full flag acts one edge later than the other sources, two events in one cycle (a ``CTRL`` write that sets ``FULL_IRQ_EN`` as a rebuild clears the last flag, or a ``DONE`` clear as a flag is set) change the level twice within one ``clk`` cycle, and ``irq`` pulses for one ``hclk`` cycle or not at all. The closing sentence on the last flag's clear was wrong while ``DONE`` was still set.
+     - minor
+     - The document states the pulse, adds both cases to Requests that meet, and limits the closing sentence to ``DONE`` clear.
+     - Not tested: no port sequence lines the events up in one ``clk`` cycle (verification notes, Release 1.1)
+   * - E3
+     - The register off the chains was said to be covered by the functional testbench, which runs in simulation only. While the chains shift, ``test_mode`` keeps its clock gate open, so it loads shifting data and is unknown at capture, and release 1.0's patterns through the changed cones no longer hold.
+     - major
+     - No stitch, so that the chains stay as released. The plan lists the 12 faults that the chains miss, the captures to mask, and the need for new patterns, and says that no production test covers them.
+     - Own scan check with the register listed off the chains (R32)
+   * - E4
+     - The plan did not say what release 1.0's ECO script may do to released cells in the last step, where no do-not-touch is kept.
+     - major
+     - The plan states it: the script may buffer or resize released cells, and the frozen check reports each change. Release 1.0's last round was clean (R27).
+     - Frozen check and the goal ``cells_moved`` = 0 (R29, R30, R32: 0 moved, 0 resized)
+   * - E5
+     - A tapped released net gains one load, so a net at the fanout limit goes over it, and repair may not change it.
+     - minor
+     - The functional ECO stops if a released source net goes over the limit (seen to stop at a limit of 6).
+     - Function ECO report (fullest net 8 loads), sign-off's fanout check
+   * - E6
+     - The plan chose the new register's clock leaf by its place before the step that placed it.
+     - minor
+     - The register is placed first and then hung on the nearest leaf with room.
+     - Sign-off's clock checks, own clock check (3120 sinks, skew 0.388 ns, R32)
+   * - E7
+     - The equivalence check compares the final netlist with the resynthesized one, so it cannot show that the other register-file flip-flops hold in the cycles in which the clock gate now opens.
+     - minor
+     - ``make check-eco1-hold`` proves that property on the patched RTL.
+     - Own hold proof, and its bad input
+   * - E8
+     - Software written for release 1.0 that writes ones to the unused bits of ``CTRL`` enables the full-flag interrupt on release 1.1, which then stays high until a rebuild.
+     - minor
+     - The integration notes ask for 0 in unused bits and a check of the ``ID`` revision before setting bit 1.
+     - Integration notes, Release 1.1
