@@ -95,3 +95,5 @@ Worst paths through the new cells (``make eco1-report-paths``, sign-off's extrac
 Release 1.1's worst setup path is now its own: a full flag of lane 0 into the clock gate's enable, +0.146 ns against release 1.0's +0.402 ns. Its tap ``eco1_tap_15``, a ``sg13g2_buf_1``, drives 0.18 pF across the coefficient tables (0.79 ns), and ``eco1_83``, a ``sg13g2_nand3_1``, drives 0.10 pF to the clock gate 550 um west (1.26 ns). Release 1.0's ECO script counted the round clean because every slack is positive, so it repaired nothing. A stronger tap or a buffer before the clock gate would give that path back its margin, which this release does not need.
 
 Not checked in these runs: density and the kit's extra DRC rules, the ECO's Liberty and SDC views (not written), the stage margins and the wire correlation on the ECO's layout (the ECO reruns no stage that they judge, so they stay with release 1.0's build, where R33 passed them), and the outline (unchanged, checked by the frozen outline item). The lock check ran in both runs.
+
+Runs R34 and R35 repeated both sign-offs in the same build folder on commit 64b9dde, after the hold proof, the review table and the records had landed. The stamps found every stage's inputs unchanged, so make only made the patched copy again (its documents had changed) and resynthesized it to the same netlist, and then ran the sign-off and the own checks. R34, ``make eco1-signoff THREADS=8``: SIGNOFF PASS coypu_hcu_eco1, 32 passed (the record among them, against R32's figures), not applicable rebuilt and levels, own checks passed, 22 minutes. R35, ``make signoff THREADS=8``: SIGNOFF PASS coypu_hcu, 30 passed, own checks passed, 21 minutes. ``make own-checks-bad-inputs`` on the same build caught all 15 bad inputs.

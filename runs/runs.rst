@@ -222,3 +222,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 32,918 placed
+   * - R34
+     - make eco1-signoff again in R32's build folder on commit 64b9dde (stages unchanged): SIGNOFF PASS, record among the 32 passed; own checks passed
+     - +0.146
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,098 placed
+   * - R35
+     - make signoff again in the same build folder and commit: release 1.0 SIGNOFF PASS; own checks passed
+     - +0.402
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed

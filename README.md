@@ -75,7 +75,7 @@ Open points, each written down with its figure:
 
 ## Release 1.1
 
-Release 1.1 is commit ffae986. Its ECO run from an empty build folder (R32) ended with SIGNOFF PASS on `signoff/coypu_hcu_eco1.toml`, and `make signoff` in the same build folder still signed off release 1.0 (R33). Later commits add the register-file hold proof to the ECO's own checks (which R32's own checks already ran) and change documents and run records. Release 1.1 adds an interrupt on the full flags and the revision field of `ID`. `CTRL` bit 1 is `FULL_IRQ_EN` (read and write, reset 0), `irq` is high while (`STATUS.DONE` and `CTRL.IRQ_EN`) or (any bit of `FULL` and `CTRL.FULL_IRQ_EN`), through the same synchronizer into `hclk`, and `ID` bits [7:5] read 1. The change is an ECO on release 1.0's final layout, and release 1.0's RTL, scripts, constraints, model and testbench are unchanged. The RTL, model, testbench and interface changes are the patches in `eco/eco1/`, which make applies to a copy of the sources in `build/eco1/src`, where the patched interface document gives the exact behavior. The design plan (Release 1.1 ECO) gives the method, the targets and the scan decision, and the verification notes list the new bench run and the mutants.
+Release 1.1 is commit ffae986. Its ECO run from an empty build folder (R32) ended with SIGNOFF PASS on `signoff/coypu_hcu_eco1.toml`, and `make signoff` in the same build folder still signed off release 1.0 (R33). Later commits add the register-file hold proof to the ECO's own checks (which R32's own checks already ran) and change documents and run records, and both sign-offs passed again on commit 64b9dde (R34, R35). Release 1.1 adds an interrupt on the full flags and the revision field of `ID`. `CTRL` bit 1 is `FULL_IRQ_EN` (read and write, reset 0), `irq` is high while (`STATUS.DONE` and `CTRL.IRQ_EN`) or (any bit of `FULL` and `CTRL.FULL_IRQ_EN`), through the same synchronizer into `hclk`, and `ID` bits [7:5] read 1. The change is an ECO on release 1.0's final layout, and release 1.0's RTL, scripts, constraints, model and testbench are unchanged. The RTL, model, testbench and interface changes are the patches in `eco/eco1/`, which make applies to a copy of the sources in `build/eco1/src`, where the patched interface document gives the exact behavior. The design plan (Release 1.1 ECO) gives the method, the targets and the scan decision, and the verification notes list the new bench run and the mutants.
 
     make signoff          # release 1.0, rebuilt and signed off as released
     make eco1-signoff     # release 1.0's layout, then the ECO, signoff/coypu_hcu_eco1.toml and the own checks
@@ -91,6 +91,7 @@ Release 1.1 is commit ffae986. Its ECO run from an empty build folder (R32) ende
 | R31 | `make signoff THREADS=8` in the same build folder and checkout | release 1.0: SIGNOFF PASS, 30 checks passed, lock, goals and record among them; all own checks passed. Its final layout is byte-identical to R27's |
 | R32 | `make eco1-signoff THREADS=8 RECORD=--record` from an empty build folder, commit ffae986 (taps only for far loads), in the checkout with the locked limits | SIGNOFF PASS: 31 checks passed, lock, frozen, goals (225 added, 49 removed, 0 moved, 574 rerouted), equiv, rtl, bench, gatesim, faults, timing, DRC and LVS among them; not applicable: rebuilt, levels, record (written by this run). Own checks passed: hold proof, clock, current, TopMetal2, scan, reset. 61 minutes |
 | R33 | `make signoff THREADS=8` in the same build folder and checkout | release 1.0: SIGNOFF PASS, 30 checks passed, lock, goals and record among them; all own checks passed; final layout byte-identical to R27's |
+| R34, R35 | `make eco1-signoff` and `make signoff` again in the same build folder on commit 64b9dde, every stage's inputs unchanged | SIGNOFF PASS for both (release 1.1: 32 passed, the record among them; release 1.0: 30 passed); own checks passed; `make own-checks-bad-inputs`: all 15 bad inputs caught |
 
 Open points of release 1.1, each written down with its figure:
 
