@@ -248,6 +248,7 @@ ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory eco1-bench
 	$(MAKE) --no-print-directory eco2-lock
+	$(MAKE) --no-print-directory eco3-bench
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
 
@@ -394,7 +395,7 @@ check-reset:
 # Each check runs on an input made wrong on purpose and must fail with the named symptom.
 BAD := $(CHECK_CASES)
 BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-correlation \
-  bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2
+  bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2 bad-input-eco3
 .PHONY: $(BAD_INPUTS)
 
 own-checks-bad-inputs:
@@ -808,3 +809,200 @@ bad-input-eco2: $(ECO2_VIEWS)/coypu_hcu.v
 	  --says "u_regs.full_irq_enable/CLK is listed as a spare but is on the clock tree" --log $(ECO2_BAD)/clock_spare.log -- \
 	  env CHECK_CORNER=slow CLOCK_DB=$(ECO2_FINAL_DB) CLOCK_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CHECK_REPORT=$(ECO2_BAD)/clock_spare.rpt CLOCK_SPARES='u_regs.full_irq_enable' $(CHECK_OPENROAD) flow/checks/clock.tcl
+
+# Release 1.3: histogram freeze bit and ID revision 2, as a metal-only ECO on release 1.2's layout
+# The patches in eco/eco3 are applied to a copy of release 1.1's patched
+# sources, since release 1.2 changed no RTL.
+ECO3 := $(BUILD)/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_FLOW := $(ECO3)/flow
+ECO3_STAMPS := $(ECO3)/stamps
+ECO3_LOGS := $(ECO3)/logs
+ECO3_PATCHES := $(addprefix eco/eco3/,rtl.patch interface.patch bench.patch model.patch)
+ECO3_DESIGN := $(ECO3)/design.json
+ECO3_RTL := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL_SOURCES))
+ECO3_NETLIST := $(ECO3)/synth/coypu_hcu.v
+
+.PHONY: eco3-bench
+
+$(ECO3_STAMPS)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO3_PATCHES) $(ECO1_SOURCES)
+
+$(ECO3_STAMPS)/synth.stamp: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(ECO1_PATCHES) $(ECO3_PATCHES) $(RTL_SOURCES) --set "COEF_WIDTH=$(COEF_WIDTH)" \
+	  --set "YOSYS=$(YOSYS_VERSION)"
+
+$(ECO3_DESIGN): $(ECO3_STAMPS)/source.stamp $(ECO1_DESIGN) flow/scripts/eco_design.py
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC) $(ECO3_LOGS)
+	cp -r $(addprefix $(ECO1_SRC)/,$(ECO1_COPIED)) $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do echo "eco3: applying $$patch"; patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO3_SRC) < $$patch; done
+	$(PYTHON) flow/scripts/eco_design.py --copy $(ECO3_SRC) --out $@
+
+# The patched RTL, synthesized with release 1.0's script
+$(ECO3_NETLIST): $(ECO3_STAMPS)/synth.stamp $(ECO3_DESIGN) $(PLATFORM)
+	TMPDIR=/tmp THREADS=$(THREADS) COEF_WIDTH=$(COEF_WIDTH) SYNTH_DIR=$(ECO3)/synth RTL_SOURCES="$(ECO3_RTL)" \
+	  yosys -q -l $(ECO3_LOGS)/1_synth.log -c flow/synth.tcl
+	@grep -A3 "cells$$" $(ECO3)/synth/cells.rpt | head -4
+
+# The patched bench on the patched copy, with the lock, run in CI
+eco3-bench: $(ECO3_DESIGN)
+	signoff run -j $(THREADS) signoff/coypu_hcu_eco3.toml --only lock,design,bench --out $(BUILD)/signoff/eco3_bench
+
+# Metal-only ECO on release 1.2's final layout
+ECO3_ROUTED_DB := $(ECO3_FLOW)/metal_eco_routed.odb
+ECO3_FINAL_DB := $(ECO3_FLOW)/6_final.odb
+ECO3_FINAL_GDS := $(ECO3_FLOW)/6_final.gds
+ECO3_CHAINS := $(ECO3_FLOW)/reports/scan_chains.txt
+ECO3_SPARE_FLOPS := $(ECO3_FLOW)/reports/spare_flops.txt
+ECO3_VIEWS := $(ECO3)/views
+ECO3_CHECKS := $(ECO3)/checks
+ECO3_SIGNOFF_OUT := $(BUILD)/signoff/eco3
+ECO3_OPENROAD = THREADS=$(THREADS) SDC=$(SDC) FLOW_DIR=$(ECO3_FLOW) openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: eco3 eco3-signoff eco3-own-checks eco3-views eco3-compare-views eco3-masks
+
+eco3: $(ECO3_FINAL_GDS)
+
+$(ECO3_STAMPS)/metal.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/metal_eco.tcl eco/eco3/settings.tcl $(FLOW_LIBRARY) \
+	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+
+$(ECO3_STAMPS)/final.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/metal_eco.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc \
+	  constraints/common.sdc --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+
+$(ECO3_STAMPS)/views.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/views.tcl $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
+	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+
+# Spares rewired, the register stitched, the changed nets routed
+$(ECO3_ROUTED_DB): $(ECO3_STAMPS)/metal.stamp $(ECO2_FINAL_GDS)
+	@mkdir -p $(ECO3_FLOW) $(ECO3_LOGS)
+	ECO_START=$(ECO2_FINAL_DB) ECO_CHAINS=$(ECO2_CHAINS) ECO_SETTINGS=eco/eco3/settings.tcl $(ECO3_OPENROAD) \
+	  flow/coypu_hcu/metal_eco.tcl | tee $(ECO3_LOGS)/6_1_metal_eco.log
+	test -s $@ && test -s $(ECO3_CHAINS) && test -s $(ECO3_SPARE_FLOPS)
+
+# Timing on the ECO's own extraction, the final database and its GDS
+$(ECO3_FINAL_GDS): $(ECO3_STAMPS)/final.stamp $(ECO3_ROUTED_DB)
+	ECO_FINAL=1 ECO_SETTINGS=eco/eco3/settings.tcl $(ECO3_OPENROAD) flow/coypu_hcu/metal_eco.tcl | tee $(ECO3_LOGS)/6_final.log
+	$(STREAM) --def $(ECO3_FLOW)/6_final.def --out $@ | tee -a $(ECO3_LOGS)/6_final.log
+
+# Netlist of the ECO's layout, for the scan check
+$(ECO3_VIEWS)/coypu_hcu.v: $(ECO3_FINAL_GDS)
+	@mkdir -p $(ECO3_VIEWS)
+	VIEW_CORNER=slow VIEW_ABSTRACT=1 VIEW_DIR=$(ECO3_VIEWS) $(ECO3_OPENROAD) flow/coypu_hcu/views.tcl | tee $(ECO3_LOGS)/views_abstract.log
+
+# Hand-off views, as release 1.0's views target writes them
+ECO3_VIEW_OPENROAD = VIEW_DIR=$(ECO3_VIEWS) $(ECO3_OPENROAD)
+eco3-views: $(ECO3_VIEWS)/coypu_hcu.gds
+
+$(ECO3_VIEWS)/coypu_hcu.gds: $(ECO3_STAMPS)/views.stamp $(ECO3_VIEWS)/coypu_hcu.v
+	@mkdir -p $(ECO3_VIEWS)
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(ECO3_VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(ECO3_LOGS)/views_func.log
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(subst SDC=$(SDC),SDC=constraints/shift.sdc,$(ECO3_VIEW_OPENROAD)) \
+	  flow/coypu_hcu/views.tcl | tee $(ECO3_LOGS)/views_shift.log
+	VIEW_CORNER=slow $(ECO3_VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(ECO3_LOGS)/views_slow.log
+	VIEW_CORNER=typical $(ECO3_VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(ECO3_LOGS)/views_typical.log
+	VIEW_CORNER=fast $(ECO3_VIEW_OPENROAD) flow/coypu_hcu/views.tcl | tee $(ECO3_LOGS)/views_fast.log
+	cp $(ECO3_CHAINS) $(ECO3_VIEWS)/coypu_hcu.scan_chains.txt
+	cp $(ECO3_FINAL_GDS) $@
+
+# Views against the ECO's own timing and layout, with release 1.0's comparison
+eco3-compare-views:
+	$(MAKE) --no-print-directory compare-views VIEWS=$(ECO3_VIEWS) FLOW=$(ECO3_FLOW)
+
+# Sign-off of the ECO's configuration, its views, then the own checks on its layout
+eco3-signoff: $(ECO3_FINAL_GDS) $(ECO3_VIEWS)/coypu_hcu.v $(ECO3_DESIGN) $(ECO3_NETLIST)
+	signoff validate signoff/coypu_hcu_eco3.toml
+	status=0 ; \
+	signoff run -j $(THREADS) signoff/coypu_hcu_eco3.toml $(RECORD) --out $(ECO3_SIGNOFF_OUT) | tee $(ECO3_LOGS)/signoff.log || status=1 ; \
+	$(MAKE) --no-print-directory eco3-views || status=1 ; \
+	$(MAKE) --no-print-directory eco3-compare-views || status=1 ; \
+	$(MAKE) --no-print-directory eco3-own-checks || status=1 ; \
+	$(MAKE) --no-print-directory eco3-masks || status=1 ; \
+	exit $$status
+
+# Own checks that apply to release 1.3: the register-file hold proof, clock, current, TopMetal2, scan and reset
+# The freeze register is on a chain and on the clock tree, so the spare lists
+# name only the 44 spare flip-flops that stay spares.
+eco3-own-checks:
+	@mkdir -p $(ECO3_CHECKS)/logs
+	status=0 ; $(MAKE) --no-print-directory check-eco3-hold || status=1 ; \
+	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
+	  check-reset CHECKS=$(ECO3_CHECKS) FINAL_DB=$(ECO3_FINAL_DB) FINAL_GDS=$(ECO3_FINAL_GDS) SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT) \
+	  SCAN_NETLIST=$(ECO3_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(ECO3_CHAINS) SCAN_SPARES='$(shell cat $(ECO3_SPARE_FLOPS))' \
+	  CLOCK_SPARES='$(shell cat $(ECO3_SPARE_FLOPS))' RESET_DESIGN=$(ECO3_DESIGN) || status=1 ; \
+	exit $$status
+
+# Register file hold proof on the patched RTL, with the freeze bit
+.PHONY: check-eco3-hold
+
+check-eco3-hold: $(ECO3_DESIGN)
+	@mkdir -p $(ECO3_CHECKS)/logs
+	$(PYTHON) flow/checks/eco1_hold.py --sby flow/checks/eco3_hold.sby --out $(ECO3_CHECKS)/eco3_hold \
+	  | tee $(ECO3_CHECKS)/logs/eco3_hold.log
+
+# Worst setup (slow) and hold (fast) paths through the rewired spares in both modes
+# A report for the run record, not a check.
+ECO3_CHANGED_CELLS = $(shell sed -n 's/^[a-z0-9_]*: \(spare_g[0-9]*_[a-z0-9]*_[0-9]*\) .*/\1/p' $(ECO3_FLOW)/reports/metal_eco.rpt) \
+  _33355_ _34769_ eco1_150
+ECO3_PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,eco3-paths-$(mode)-$(corner)))
+.PHONY: eco3-report-paths $(ECO3_PATH_REPORTS)
+
+eco3-report-paths: $(ECO3_PATH_REPORTS)
+
+$(ECO3_PATH_REPORTS): eco3-paths-%:
+	@mkdir -p $(ECO3)/paths
+	PATHS_CORNER=$(lastword $(subst -, ,$*)) PATHS_DB=$(ECO3_FINAL_DB) PATHS_CELLS="$(ECO3_CHANGED_CELLS)" \
+	  PATHS_SPEF=$(ECO3_SIGNOFF_OUT)/parasitics/$(if $(filter slow,$(lastword $(subst -, ,$*))),slow_1p08V_125C,fast_1p32V_m40C).spef \
+	  PATHS_REPORT=$(ECO3)/paths/$*.rpt \
+	  $(subst SDC=$(SDC),SDC=constraints/$(firstword $(subst -, ,$*)).sdc,$(CHECK_OPENROAD)) flow/scripts/eco_paths.tcl \
+	  | tee $(ECO3)/paths/$*.log
+
+# Release 1.3 bad inputs: the freeze bit loaded without a write, the used spare flop still named a spare
+ECO3_BAD := $(ECO3_CHECKS)/cases
+.PHONY: bad-input-eco3
+
+bad-input-eco3: $(ECO3_DESIGN) $(ECO3_VIEWS)/coypu_hcu.v
+	@mkdir -p $(ECO3_BAD)
+	grep -qF "end else if (write_select[REGISTER_CTRL]) begin" $(ECO3_SRC)/rtl/hcu_regs.sv
+	sed '/hist_freeze <= 1.b0;/,/hist_freeze <= register_write_data\[2\];/s/end else if (write_select\[REGISTER_CTRL\])/end else if (register_index == REGISTER_CTRL)/' \
+	  $(ECO3_SRC)/rtl/hcu_regs.sv > $(ECO3_BAD)/hcu_regs.sv
+	grep -qF "end else if (register_index == REGISTER_CTRL) begin" $(ECO3_BAD)/hcu_regs.sv
+	sed 's#^build/eco3/src/rtl/hcu_regs.sv$$#$(ECO3_BAD)/hcu_regs.sv#' flow/checks/eco3_hold.sby > $(ECO3_BAD)/eco3_hold.sby
+	grep -qF "$(ECO3_BAD)/hcu_regs.sv" $(ECO3_BAD)/eco3_hold.sby
+	$(EXPECT_FAILURE) --name "eco3 hold with the freeze bit loaded without a write" --says "FAIL hist_freeze" \
+	  --log $(ECO3_BAD)/eco3_hold.log -- \
+	  $(PYTHON) flow/checks/eco1_hold.py --sby $(ECO3_BAD)/eco3_hold.sby --out $(ECO3_BAD)/hold
+	register=$$(sed -n 's/^freeze: \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO3_FLOW)/reports/metal_eco.rpt) ; test -n "$$register" ; \
+	$(EXPECT_FAILURE) --name "scan with the freeze register named a spare" --says "spare flop $$register is listed on chain" \
+	  --log $(ECO3_BAD)/spare.log -- \
+	  $(PYTHON) flow/checks/scan.py --netlist $(ECO3_VIEWS)/coypu_hcu.v --chains $(ECO3_CHAINS) \
+	  --liberty $(CELL_LIBERTY) --macro-liberty $(MACRO_LIBERTY) --clock-gate flow/checks/sg13g2_slgcp_1.v \
+	  --bench flow/checks/scan_tb.sv --spares "$$(cat $(ECO3_SPARE_FLOPS)) $$register" --threads $(CHECK_THREADS) \
+	  --out $(ECO3_BAD)/spare ; \
+	$(EXPECT_FAILURE) --name "clock with the freeze register named a spare" \
+	  --says "$$register/CLK is listed as a spare but is on the clock tree" --log $(ECO3_BAD)/clock_spare.log -- \
+	  env CHECK_CORNER=slow CLOCK_DB=$(ECO3_FINAL_DB) CLOCK_SPEF=$(ECO3_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CHECK_REPORT=$(ECO3_BAD)/clock_spare.rpt CLOCK_SPARES="$$(cat $(ECO3_SPARE_FLOPS)) $$register" $(CHECK_OPENROAD) \
+	  flow/checks/clock.tcl
+
+# Layers that differ between release 1.2's and release 1.3's GDS, for the mask order
+# A report, not a check: sign-off's frozen check judges the base layers. The
+# kit's SRAM cells carry layer 235/4, which neither the layer map nor the layer
+# properties name.
+eco3-masks: $(ECO3_FINAL_GDS)
+	@mkdir -p $(ECO3_CHECKS)/logs
+	$(CHECK_TIMEOUT) $(PYTHON_EXE) flow/scripts/mask_diff.py --old $(ECO2_FINAL_GDS) --new $(ECO3_FINAL_GDS) \
+	  --layer-map $(LAYER_MAP) --allow-unnamed 235/4 --top coypu_hcu --metal-only --threads $(CHECK_THREADS) \
+	  --report $(ECO3_CHECKS)/masks.rpt | tee $(ECO3_CHECKS)/logs/masks.log
+
+# Picture of the used spares and the rewired cells, with their new wires, on release 1.2's placement
+.PHONY: eco3-picture
+eco3-picture: $(ECO3)/eco3_cells.png
+
+$(ECO3)/eco3_cells.png: $(ECO3_FINAL_GDS) flow/scripts/eco_picture.py
+	$(CHECK_ODB_PYTHON) flow/scripts/eco_picture.py dump --db $(ECO3_FINAL_DB) --start $(ECO2_FINAL_DB) \
+	  --spares '$(ECO2_SPARES)' --used-file $(ECO3_FLOW)/reports/metal_eco.rpt --rewiring --boxes $(ECO3)/eco3_cells.json
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/eco_picture.py draw --boxes $(ECO3)/eco3_cells.json --legend --out $@

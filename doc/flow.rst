@@ -219,6 +219,13 @@ A metal-only fix keeps every cell, fill included, where it is and changes only w
 
 Every spare input of a group is tied low, the flip-flop's clock and reset too, so a group's unused cells stay at a known state after a fix. A tie cell drives at most 7 inputs, and a fix that takes an input off it leaves the others tied.
 
+Release 1.3 is such a fix, written so that the next one can reuse it. ``flow/coypu_hcu/metal_eco.tcl`` reads the change from a settings file like ``eco/eco3/settings.tcl``: the register that a spare flip-flop becomes, a list of gates (function, spare kind, anchor cells and pin connections) and a list of released input pins to move. A connection names a released net by a pin on it, so it does not depend on the net's name. The script takes the nearest free spare of each kind, stops if any cell changed, routes the touched nets and reports the spares used and any antenna left in ``reports/metal_eco.rpt``. ``reports/spare_flops.txt`` lists the spare flip-flops that stay spares, which the clock and scan checks read. These points came up on the way (design plan, Release 1.3 ECO):
+
+- Spares and their tie nets are do-not-touch, and OpenROAD refuses to disconnect a pin of either. Clear the flag on the used spare and on the tie net while you disconnect, and set it again on the tie net.
+- A new load on a long released net has the whole net rerouted, and the new route can break the antenna rule at a load that was clean. Take a signal from the input or output of a buffer near the spare rather than from a far driver, and try the other side of the buffer if one fails.
+- A gate whose output a spare takes over keeps its inputs, so each of its input nets keeps that load. Mind the fanout limit of 8 on those nets and take the signal one buffer earlier where a net is full.
+- The detailed router also moves a few released neighbours (four nets and one clock leaf in release 1.3), which the frozen check counts in ``nets_rerouted``.
+
 Known gaps
 ----------
 

@@ -521,3 +521,110 @@ Targets
    * - ``nets_rerouted``
      - at most 450
      - about 190 nets whose pins change (180 tie nets, the register's clock, reset, data, enable and two chain nets, and the nets of the upsized tap and of the new buffer), 0.4 released neighbours rerouted for each as in release 1.1's first whole runs (188 for 470, runs R29 and R30), and the nets of hold repair
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds the histogram freeze (``CTRL.HIST_FREEZE``, bit 2) and revision 2 in ``ID``, as the interface document gives them for that release. It must reach wafers that are held after the base layers of release 1.2, so the change is made in the metal and via masks alone: no cell is added, removed, moved or resized, fill included, and every new gate and the new register are release 1.2's spares, rewired. The RTL, model, bench and interface changes are patches in ``eco/eco3/`` that make applies to a copy of release 1.1's patched sources under ``build/eco3/src`` (release 1.2 changed no RTL). The patched RTL is synthesized with release 1.0's script, and sign-off compares the ECO's final netlist with that netlist. The layout change is ``flow/coypu_hcu/metal_eco.tcl`` on release 1.2's final database, with the settings in ``eco/eco3/settings.tcl``, in the flow folder ``build/eco3/flow``.
+
+In the RTL, the register file gains ``u_regs.hist_freeze``, written with ``CTRL`` on the register file's gated clock and cleared by the core reset, and ``CTRL`` reads it in bit 2. Each lane's histogram takes the bit at the fetch stage, where the channel's block is decided and the word is written back, so that a hit is counted only while the bit is clear in that cycle (``count_enable = fetch_count & ~freeze & ~blocked``). Halving, clearing and forwarding are untouched, and a full flag is not set while the bit is set because no increment happens.
+
+The ECO runs in these steps:
+
+#. Read release 1.2's final database and open the incremental route, with every cell and the fill in place.
+#. Name every release 1.2 net that the change uses by a pin on it, before any pin moves.
+#. Take the spare flip-flop nearest the register file (the mean place of ``u_regs``' 218 registers, measured along the axes). Hang its clock on the nearest leaf of the register file's gated clock with room under the fanout limit of 8, its reset on the nearest core-reset net of the register file with room, and its scan enable on the nearest scan-enable net with room.
+#. Stitch it into the ``clk`` chain between the two neighbouring registers whose path it lengthens least, and write the new chain list.
+#. Take each gate of the change from the nearest free spare of its kind to the cut point that it serves, free its inputs from its group's tie net and connect it.
+#. Move the three release 1.2 input pins of the change to their new nets.
+#. Stop if any cell was added, removed, moved or changed master. Destroy the wires of every net whose pins changed, route them incrementally and report any antenna violation. No repair, resize, buffering, placement or fill command runs.
+#. In a session of its own, time the result on its own extraction, save the final database and write the GDS.
+
+Cut points
+~~~~~~~~~~
+
+Each cut point was found in release 1.2's netlist by tracing the pins that the patched RTL changes and evaluating the gates around them. The response register of the bridge takes the read data through a ``sg13g2_nand2_1`` whose inputs are the transfer's finish strobe and the bit's read data, so a new term can be added there. The sign-off's equivalence check proves the result equal to the resynthesized netlist.
+
+.. list-table:: Cut points in release 1.2's netlist (run R45)
+   :header-rows: 1
+
+   * - Change
+     - Release 1.2 cut point
+     - New logic
+     - Spares used
+   * - ``HIST_FREEZE`` register
+     - none (new register)
+     - loads ``register_write_data[2]`` when ``eco1_17/Y`` (low on a ``CTRL`` write) is low, and holds otherwise
+     - ``spare_g28_flop_0``, ``spare_g28_mux2_0``
+   * - freeze distribution
+     - none
+     - one buffer toward the bridge and lane 1, one toward lane 0
+     - ``spare_g28_buf_0``, ``spare_g28_buf_1``
+   * - ``CTRL`` bit 2 readback
+     - ``_37510_`` (``sg13g2_nand2_1`` into ``u_bridge.response_data[2]/D``)
+     - an ``sg13g2_o21ai_1`` takes over its output net and adds the term "register read, index 1, bit set", from the index decode ``eco1_16/Y`` and the register-path select ``eco1_133/Y``
+     - ``spare_g26_nand2_0``, ``spare_g26_nor2_1``, ``spare_g26_o21ai_0``
+   * - ``ID`` bit 5 (revision 1 to 2)
+     - ``eco1_150/B1``
+     - moved from ``eco1_net_150`` (register path not selected, or index 0) to ``eco1_net_134`` (register path not selected), which drops the constant 1 of index 0
+     - none
+   * - ``ID`` bit 6 (revision 1 to 2)
+     - ``_37436_`` (``sg13g2_nand2_1`` into ``u_bridge.response_data[6]/D``)
+     - an ``sg13g2_o21ai_1`` takes over its output net and adds the term "register read, index 0"
+     - ``spare_g26_nor2_0``, ``spare_g22_o21ai_0``
+   * - lane 1 histogram
+     - ``_34769_/B`` (``sg13g2_nand4_1``, the inverted count enable)
+     - moved from ``u_datapath.u_lane1.fetch_valid`` to that valid and-ed with the inverted freeze
+     - ``spare_g25_inv_0``, ``spare_g25_nor2_0``
+   * - lane 0 histogram
+     - ``_33355_/B`` (``sg13g2_nand4_1``, the inverted count enable)
+     - the same for ``u_datapath.u_lane0.fetch_valid``
+     - ``spare_g19_inv_1``, ``spare_g19_nor2_0``
+
+In each lane, the inverted count enable at the ``sg13g2_nand4_1`` is the only functional use of the fetch stage's valid. It feeds the macro's write enable, the write-back mux and the saturation test, so gating its valid input gates every use of the count enable together. The valid's own net keeps its other loads, among them the next register's scan input. The finish strobe of the two new ``sg13g2_o21ai_1`` comes from ``net251``, the input of the buffer that drives ``net249``, since ``net249`` already drives 8 loads and the two replaced ``sg13g2_nand2_1`` keep their inputs. Those two gates and ``eco1_149``, whose output fed ``eco1_150/B1``, then drive nothing.
+
+The mux of the register takes ``register_write_data[2]`` from ``net1936``, the input of the buffer ``wire8156`` that carries the bit into the register file, 75 um from the mux. In run R43 it came from the bridge's register 470 um away, and the mux input broke the cumulative antenna ratio on Metal4 (280 for 200). In run R44 it came from the buffer's output ``net8027``, whose rerouted 1,250 um then broke it at another load (``_34474_/A``). From ``net1936`` the route is clean.
+
+Register and scan stitch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: The ``HIST_FREEZE`` register (the ECO's report, run R45)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Register
+     - ``spare_g28_flop_0`` (``sg13g2_sdfrbpq_1``) at (1207.0, 837.3) um, 215 um along the axes from the register file's mean place (1131.3, 697.9) um
+   * - Clock
+     - ``clknet_5_31__leaf_u_regs_u_clock_gate_tap_north_clock``, 5 loads before, 11.4 um away
+   * - Reset
+     - ``net1230``, a core-reset net of the register file, 4 loads before, 23.3 um away
+   * - Scan enable
+     - ``net2395``, 4 loads before, 24.8 um away
+   * - Chain
+     - 4, between ``u_regs.window1[27]`` and ``u_regs.thresholds1[36]``, 7.6 um added, 444 registers to 445
+
+The register keeps its spare name, so the frozen check's ``clock_tree`` item lists it under ``except`` for its new clock connection. The 44 other spare flip-flops stay tied and stay spares. The project's clock and scan checks name them from ``reports/spare_flops.txt`` of the ECO's flow folder, so the new register is checked as a clocked register on a chain.
+
+The chains can load and observe the new register and the gates that it drives, as for any chain register. The stitch adds the faults of its ``SCD`` and ``SCE`` pins, which a chain flush reaches. The two replaced ``sg13g2_nand2_1`` and ``eco1_149`` drive nothing, so the faults on their outputs and the stuck-at faults that only they would show cannot be detected; this is reasoned from the netlist and not fault simulated. The 44 spare groups' tied cells stay untestable as in release 1.2. The scan patterns must be generated again for release 1.3, which reads revision 2 in ``ID``.
+
+Freeze net
+~~~~~~~~~~
+
+The register drives its mux, the next register's scan input and two ``sg13g2_buf_2``. One runs 383 um to the readback gate at the bridge and to lane 1's gate, the other 990 um to lane 0's gate (routed lengths, run R45). The freeze arrives at lane 0's ``sg13g2_nand4_1`` 1.4 ns after the clock edge at the slow corner, where the hit valid arrived before. The path through that input had 4.09 ns of slack in release 1.2, and the slowest path through the freeze has 3.00 ns (lane 0) and 3.14 ns (lane 1), against the flow's extraction of run R45. The rest of the budget stays with the histogram's read-modify-write, which is unchanged. The readback terms add one ``sg13g2_o21ai_1`` in place of a ``sg13g2_nand2_1`` on the read data path: bit 2 keeps 0.95 ns and bit 6 0.49 ns, against 1.13 ns and 1.35 ns in release 1.2, bit 6's gate being 174 um from the bridge.
+
+Targets
+~~~~~~~
+
+.. list-table:: Release 1.3 ECO targets, set before the run from an empty build folder
+   :header-rows: 1
+
+   * - Figure of the frozen check
+     - Target
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a metal-only change, which the ``base_layers`` item of the frozen check judges as well
+   * - ``nets_rerouted``
+     - at most 60
+     - the 39 nets whose pins change (11 new nets, 11 tie nets of the used spares and 17 release 1.2 nets), and up to one released neighbour for two of them that the detailed router moves (release 1.1 saw 0.4 for each). Run R45 gave 44

@@ -182,7 +182,7 @@ reason = "scan flip-flops are swapped in after floorplan and the chains are stit
 start = "build/eco1/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.full_irq_enable", "spare_*"]
-reason = "u_regs.full_irq_enable becomes its scan twin, which is wider, so it is placed again beside its old place and stitched into chain 5; the spare_* cells are the spare groups that the ECO adds in free sites"
+reason = "u_regs.full_irq_enable becomes its scan twin, which is wider, so it is placed again beside its old place and stitched into chain 6; the spare_* cells are the spare groups that the ECO adds in free sites"
 
 # ECO targets on the frozen figures, from the Coypu-HCU design plan, Release 1.2 ECO
 # The swapped register is wider than the plain one and is placed again, so it

@@ -128,15 +128,16 @@ foreach clock [all_clocks] {
 }
 
 # Find clock pins that no clock reaches
-# Spare flip-flops (CLOCK_SPARES, a name pattern) have their clock tied low and
-# must not be on the tree.
+# Spare flip-flops (CLOCK_SPARES, name patterns separated by spaces) have their
+# clock tied low and must not be on the tree.
 set spare_pattern [expr { [info exists ::env(CLOCK_SPARES)] ? $::env(CLOCK_SPARES) : "" }]
 set unclocked 0
 set spare_pins 0
 foreach pin [all_registers -clock_pins] {
   set pin_name [get_full_name $pin]
   set clocked [expr { [lsearch -exact $counted $pin_name] >= 0 }]
-  if { $spare_pattern ne "" && [string match $spare_pattern [get_full_name [get_cells -of_objects $pin]]] } {
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if { [lsearch -exact [lmap pattern $spare_pattern { string match $pattern $cell_name }] 1] >= 0 } {
     incr spare_pins
     if { $clocked } {
       miss "$pin_name is listed as a spare but is on the clock tree"
@@ -152,8 +153,8 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $report "register and macro clock pins without a clock: $unclocked"
 if { $spare_pattern ne "" } {
-  puts $report "spare flip-flop clock pins off the tree ($spare_pattern): $spare_pins"
-  puts "clock: $spare_pins spare clock pins match $spare_pattern, none on the tree may match"
+  puts $report "spare flip-flop clock pins off the tree ([llength $spare_pattern] patterns): $spare_pins"
+  puts "clock: $spare_pins spare clock pins match [llength $spare_pattern] spare patterns, none on the tree may match"
   if { $spare_pins == 0 } {
     miss "no clock pin matches the spare pattern $spare_pattern"
   }

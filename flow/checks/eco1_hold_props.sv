@@ -32,6 +32,10 @@ module eco1_hold_props (
   input logic [44:0] thresholds0,
   input logic [44:0] thresholds1,
   input logic [21:0] min_count
+`ifdef HIST_FREEZE
+  ,
+  input logic        hist_freeze
+`endif
 );
 
   logic        started = 1'b0;
@@ -49,6 +53,9 @@ module eco1_hold_props (
   logic [44:0] previous_thresholds0;
   logic [44:0] previous_thresholds1;
   logic [21:0] previous_min_count;
+`ifdef HIST_FREEZE
+  logic        previous_hist_freeze;
+`endif
 
   // Start from reset
   always_comb begin
@@ -76,6 +83,9 @@ module eco1_hold_props (
     previous_thresholds0 <= thresholds0;
     previous_thresholds1 <= thresholds1;
     previous_min_count <= min_count;
+`ifdef HIST_FREEZE
+    previous_hist_freeze <= hist_freeze;
+`endif
   end
 
   // Check that a quiet cycle loaded every flop with its own value
@@ -94,6 +104,9 @@ module eco1_hold_props (
       thresholds0_held: assert (thresholds0 == previous_thresholds0);
       thresholds1_held: assert (thresholds1 == previous_thresholds1);
       min_count_held: assert (min_count == previous_min_count);
+`ifdef HIST_FREEZE
+      hist_freeze_held: assert (hist_freeze == previous_hist_freeze);
+`endif
     end
   end
 

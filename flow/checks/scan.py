@@ -77,7 +77,7 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--off-chain", help="file of flops that stand off the chains on purpose, one a line")
-    parser.add_argument("--spares", help="instance name pattern of spare flops, which must stay off the chains")
+    parser.add_argument("--spares", help="instance name patterns of spare flops, separated by spaces, which must stay off the chains")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -109,9 +109,10 @@ def main():
     plain = [name for name in plain if name not in off_chain]
     spares = []
     if args.spares:
-        spares = [name for name in scan if fnmatch.fnmatchcase(name, args.spares)]
+        patterns = args.spares.split()
+        spares = [name for name in scan if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
         scan = [name for name in scan if name not in spares]
-        print(f"scan: {len(spares)} spare scan flops match {args.spares}, kept off the chains")
+        print(f"scan: {len(spares)} spare scan flops match {len(patterns)} spare patterns, kept off the chains")
         if not spares:
             miss(f"no scan flop matches the spare pattern {args.spares}")
     if plain:
