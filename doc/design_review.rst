@@ -277,3 +277,68 @@ The plan for the scan stitch, the spare cells and the views of release 1.2 (desi
      - minor
      - The plan states that the script removes no buffer, counts antenna cells in the allowance and cites the ratio to R29 and R30.
      - Sign-off's frozen check
+
+Release 1.3 ECO
+---------------
+
+The plan for the histogram freeze as a metal-only ECO (design plan, Release 1.3 ECO) was reviewed from the requirements, the change request, release 1.3's patched interface document and the plan alone, after the trial runs R43 to R45 and before the run from an empty build folder. The trials' figures were read as written, and no script, log, RTL or bench was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The resynthesized netlist holds ``u_regs.hist_freeze`` and the final netlist holds the same register as ``spare_g28_flop_0``, since a rename counts as a cell removed and one added. The plan does not say how the equivalence check pairs them.
+     - major
+     - None needed in the configuration: the check pairs registers by their next-state functions, and the plan now says so. No used spare falls under a name exclusion.
+     - Sign-off's equivalence item (passed in R45 and on the run from an empty build folder)
+   * - T2
+     - The interface left the hit sampled at *F* + 1 free in every simulation. An RTL that takes the bit one stage early gives the old value there and passes, so the bench could not check the pipeline point that the change fixes.
+     - major
+     - The interface adds that in a simulation without delays the new value applies exactly from the hit at *F* + 1, and the bench holds that hit to it. Sign-off's gate-level runs use cells without delay, so they follow the same rule.
+     - Bench run ``freeze`` and the fault ``mutant_freeze_access_stage`` (the freeze one stage early), which it catches
+   * - T3
+     - The plan did not say that the register-file hold proof runs on release 1.3's RTL. The new register is on a gated clock that also opens without a register write, so a wrong write enable could load bit 2 of an old write.
+     - major
+     - ``make check-eco3-hold`` runs the proof on the patched RTL with ``hist_freeze`` among the flip-flops that must hold, with its cover run. ``make bad-input-eco3`` shows it failing on the bit loaded on its index without the write strobe.
+     - Own hold proof and its bad input. Bench run ``freeze`` writes bit 2 set to ``STATUS``, ``REBUILD``, ``DROP0``, ``DROP1`` and ``MIN_COUNT`` and checks that the freeze stays clear
+   * - T4
+     - The plan gave setup slack only. The new chain nets and the register's data loop had no hold figure at the fast corner, and the change request forbids hold repair.
+     - major
+     - The run record gives the worst hold paths through the changed cells in both modes at the fast corner. A miss would be fixed by a reroute or by splicing in group g28's two unused ``sg13g2_inv_1`` as a delay pair.
+     - Sign-off's hold check in both modes, and ``make eco3-report-paths``
+   * - T5
+     - A mask order needs the changed masks and the hold point, and the plan gave neither. Tie nets and spare pins may be drawn on Metal1.
+     - major
+     - ``make eco3-masks`` compares the GDS with release 1.2's layer by layer and fails if a layer outside the routing layers changed. The integration notes give the mask list and say that wafers must be held before Metal1.
+     - Sign-off's frozen ``base_layers`` item, and the mask report of the run from an empty build folder
+   * - T6
+     - No hand-off views of release 1.3 and no chain list were planned, so chip timing and pattern generation would use release 1.2's views.
+     - major
+     - ``make eco3-views`` writes the views of the final layout with the chain list, and the integration notes get a Release 1.3 section.
+     - ``make eco3-compare-views`` and the own scan check on the views' netlist
+   * - T7
+     - The ECO only reports antenna violations, and the 990 um freeze net to lane 0 ends on one ``sg13g2_nor2_1`` input. A run that routes differently could reach sign-off with a violation.
+     - minor
+     - Sign-off's antenna check fails on any violation, and the ECO keeps its routed database for diagnosis instead of stopping. A violation is fixed in the change request's order, as R43 and R44 were.
+     - Sign-off's antenna check
+   * - T8
+     - A hit that is not counted still takes the histogram's slot, so at 100 % load every histogram read times out, which the freeze procedure did not say.
+     - minor
+     - No RTL change, since the arbitration stays release 1.2's. The interface now says that the reads need idle cycles of the lane and time out at 100 % load.
+     - Bench run ``freeze`` reads every word of both lanes while frozen with the read lane at 90 % and the other at 100 % load
+   * - T9
+     - The plan gave no fault figures for production test: the used spares become testable, while the two replaced ``sg13g2_nand2_1`` and ``eco1_149`` drive nothing.
+     - minor
+     - The plan gives the untestable faults by cell and the reset pattern for the new register.
+     - Not tested: no fault simulation or pattern generation runs for this release
+   * - T10
+     - The clock and scan checks now take the spares from a list that the ECO writes, a mode that had never been seen to fail.
+     - minor
+     - ``make bad-input-eco3`` adds the freeze register to the list and shows both checks failing. A clocked flip-flop on no chain and not listed fails the scan check as before.
+     - Own clock and scan checks and their bad inputs

@@ -337,3 +337,63 @@ Between release 1.0 and release 1.2, the ports changed as follows (the views' Li
      - ``u_regs.full_irq_enable`` stitched into chain 6
 
 Each of these port nets was rerouted by an ECO, once its pins changed or as a neighbour of changed nets. The router found shorter paths for the three inputs, so their capacitance fell although ``rst_n`` and ``test_mode`` gained a load. Every other port's capacitance differs by at most 0.1 fF (``hrdata[6]`` and ``hrdata[13]``). The timing arcs were compared with each release's own flat timing, not between the releases. Release 1.2 needs its own scan patterns (design plan, Release 1.2 ECO).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with the histogram freeze and revision 2 of ``ID``, changed in the metal and via masks alone (see the design plan, Release 1.3 ECO). Every cell, fill included, stands where release 1.2 put it, and ports, pins, pin order, outline, supply grid and clock tree are release 1.2's, so the floorplan, pin, supply and layer notes above apply unchanged.
+
+.. list-table:: Register changes against release 1.2
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - ``ID`` (0x000)
+     - 0x4843_0130, revision 1
+     - 0x4843_0150, revision 2
+   * - ``CTRL`` (0x004) bit 2
+     - reads 0, writes ignored
+     - ``HIST_FREEZE``, read and write, cleared by ``rst_n``: while it is set, no hit is counted in either histogram
+
+``CTRL`` is written as a whole, so software that changes ``IRQ_EN`` or ``FULL_IRQ_EN`` must write bit 2 back as it wants it. Software written for release 1.2 that writes ones to the unused bits of ``CTRL`` stops the histograms, so check the revision in ``ID`` before writing bit 2, as for bit 1 in release 1.1. A read of a histogram word still needs idle cycles of its lane and times out at 100 % load on that lane, frozen or not.
+
+No port changes. The views of release 1.3 written by hand from the trial layout of run R45 have the same LEF as release 1.2's views (run R37), and every port capacitance of the three Liberty models within 0.1 fF of them. ``make eco3-views`` writes them into ``build/eco3/views/`` with the files of the release 1.2 table above, and ``make eco3-compare-views`` compares them with the layout's own timing. Scan chain 4 holds 445 registers, one more than in release 1.2, with the freeze register between ``u_regs.window1[27]`` and ``u_regs.thresholds1[36]``, and ``coypu_hcu.scan_chains.txt`` gives the new order. Release 1.3 needs its own scan patterns.
+
+The layer comparison of ``make eco3-masks`` gives the masks that change against release 1.2. On run R45's layout these were:
+
+.. list-table:: Layers that differ from release 1.2 (run R45, KLayout XOR by layer)
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - XOR polygons
+     - XOR area
+   * - Metal1 (8/0)
+     - 5
+     - 0.09 um2
+   * - Via1 (19/0)
+     - 78
+     - 1.2 um2
+   * - Metal2 (10/0)
+     - 1,877
+     - 269 um2
+   * - Via2 (29/0)
+     - 259
+     - 9.4 um2
+   * - Metal3 (30/0)
+     - 649
+     - 618 um2
+   * - Via3 (49/0)
+     - 78
+     - 2.8 um2
+   * - Metal4 (50/0)
+     - 156
+     - 413 um2
+   * - Via4 (66/0)
+     - 20
+     - 0.7 um2
+   * - Metal5 (67/0)
+     - 32
+     - 83 um2
+
+Every other layer of the GDS, the pin, text and marker layers, TopVia1 and TopMetal1 included, is the same. A mask order for release 1.3 therefore takes Metal1 to Metal5 and Via1 to Via4, and the wafers must be held before Metal1. The report in ``build/eco3/checks/masks.rpt`` of each run gives the figures of that run's layout, and sign-off's frozen check judges the base layers. The density of the changed layers is not checked.

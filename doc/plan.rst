@@ -540,6 +540,8 @@ The ECO runs in these steps:
 #. Stop if any cell was added, removed, moved or changed master. Destroy the wires of every net whose pins changed, route them incrementally and report any antenna violation. No repair, resize, buffering, placement or fill command runs.
 #. In a session of its own, time the result on its own extraction, save the final database and write the GDS.
 
+``make eco3-views`` then writes the hand-off views of the final layout with the chain list, as for release 1.2, and ``make eco3-masks`` compares the GDS with release 1.2's layer by layer. The comparison fails if a layer other than the routing metals and vias differs, and its list of changed layers is the mask list (integration notes, Release 1.3). The register keeps its spare name, and the equivalence check pairs it with ``u_regs.hist_freeze`` of the resynthesized netlist by its next-state function, as it pairs renamed registers. ``make check-eco3-hold`` runs release 1.1's register-file hold proof on the patched RTL with ``hist_freeze`` among the flip-flops that must hold in the cycles in which the gated clock opens without a write.
+
 Cut points
 ~~~~~~~~~~
 
@@ -606,12 +608,14 @@ Register and scan stitch
 
 The register keeps its spare name, so the frozen check's ``clock_tree`` item lists it under ``except`` for its new clock connection. The 44 other spare flip-flops stay tied and stay spares. The project's clock and scan checks name them from ``reports/spare_flops.txt`` of the ECO's flow folder, so the new register is checked as a clocked register on a chain.
 
-The chains can load and observe the new register and the gates that it drives, as for any chain register. The stitch adds the faults of its ``SCD`` and ``SCE`` pins, which a chain flush reaches. The two replaced ``sg13g2_nand2_1`` and ``eco1_149`` drive nothing, so the faults on their outputs and the stuck-at faults that only they would show cannot be detected; this is reasoned from the netlist and not fault simulated. The 44 spare groups' tied cells stay untestable as in release 1.2. The scan patterns must be generated again for release 1.3, which reads revision 2 in ``ID``.
+The chains can load and observe the new register and the gates that it drives, as for any chain register. The stitch adds the faults of its ``SCD`` and ``SCE`` pins, which a chain flush reaches, and a ``RESET_B`` stuck at 1 needs release 1.2's pattern that shifts a 1 in, pulses ``rst_n`` low with the clocks stopped and shifts out. The 13 used spares take their 41 pins (82 stuck-at faults) out of release 1.2's 3,780 untestable spare faults, which leaves 3,698. The two replaced ``sg13g2_nand2_1`` (``_37510_``, ``_37436_``) and ``eco1_149`` (``sg13g2_inv_1``) now drive nothing, so the 16 faults on their 8 pins cannot be detected either, 3,714 in all, which a pattern generator must classify before the coverage is read. These figures are counted from the netlist and not fault simulated. The scan patterns must be generated again for release 1.3, which reads revision 2 in ``ID``.
 
 Freeze net
 ~~~~~~~~~~
 
-The register drives its mux, the next register's scan input and two ``sg13g2_buf_2``. One runs 383 um to the readback gate at the bridge and to lane 1's gate, the other 990 um to lane 0's gate (routed lengths, run R45). The freeze arrives at lane 0's ``sg13g2_nand4_1`` 1.4 ns after the clock edge at the slow corner, where the hit valid arrived before. The path through that input had 4.09 ns of slack in release 1.2, and the slowest path through the freeze has 3.00 ns (lane 0) and 3.14 ns (lane 1), against the flow's extraction of run R45. The rest of the budget stays with the histogram's read-modify-write, which is unchanged. The readback terms add one ``sg13g2_o21ai_1`` in place of a ``sg13g2_nand2_1`` on the read data path: bit 2 keeps 0.95 ns and bit 6 0.49 ns, against 1.13 ns and 1.35 ns in release 1.2, bit 6's gate being 174 um from the bridge.
+The register drives its mux, the next register's scan input and two ``sg13g2_buf_2``. One runs 383 um to the readback gate at the bridge and to lane 1's gate, the other 990 um to lane 0's gate (routed lengths, run R45). At the slow corner the freeze reaches lane 0's ``sg13g2_nand4_1`` 1.47 ns after the register's clock edge, through the buffer (0.48 ns, 0.20 pF) and the gate (0.62 ns). The path through that input had 4.09 ns of slack in release 1.2, and the slowest paths through the freeze keep 2.99 ns (lane 0) and 3.15 ns (lane 1), so the freeze may arrive about 3 ns later than it does before the histogram's read-modify-write, which is unchanged, misses. The readback terms put one ``sg13g2_o21ai_1`` in place of a ``sg13g2_nand2_1`` on the read data path. Bit 2 keeps 0.96 ns and bit 6 0.53 ns, against 1.13 ns and 1.35 ns in release 1.2, since bit 6's gate lies 174 um from the bridge. These figures come from the flow's extraction of run R45. Sign-off's own figures are in the run record.
+
+No step may repair hold. The run record gives the worst hold paths through the changed cells at the fast corner in both modes. A miss would be fixed by a reroute, or by splicing the two unused ``sg13g2_inv_1`` of group g28 into the path as a delay pair, with their nets counted in ``nets_rerouted``.
 
 Targets
 ~~~~~~~

@@ -87,6 +87,33 @@ Release 1.2
 
 Release 1.2 changes no function, so it has no bench patch and no mutants of its own. Its sign-off configuration reads release 1.1's patched copy and resynthesized netlist, so the twelve bench runs of release 1.1 run unchanged on the RTL and, as sign-off's gate-level runs, on release 1.2's final netlist with the scan flip-flop and the 720 spare cells. The scan change is checked by the own scan check, which runs with no off-chain list and shifts every chain of the final netlist at its new length, and by the sign-off's hold check in the shift mode. The spare flip-flops are named to the own clock and scan checks, which fail if one is on the clock tree or on a chain. ``make bad-input-eco2`` shows three failures: the new register's scan input cut (chain 6 loses its pattern), a spare flip-flop listed on a chain, and a clocked register named as a spare.
 
+Release 1.3
+-----------
+
+The release 1.3 testbench is release 1.1's with the patch ``eco/eco3/bench.patch``, and it runs on the patched copy under ``build/eco3/src``. The patch changes the expectations that the specification change alters (``ID`` reads 0x4843_0150, and ``CTRL`` reads back bits 0 to 2) and adds the run ``freeze``, written from Freezing the histograms in the patched interface document. The sign-off command allows at most twelve runs, so ``ahb`` and ``fabric_reset`` run one after the other as one run, ``+test=ahb+fabric_reset``. The scoreboard tracks the bit as the hits see it. It takes the ``hclk`` edge *H* and the ``clk`` edge *F* of each write from the bus monitor and holds every hit to the interface's rule: old value up to *F*, new value from *F* + 1, since a simulation without delays always meets the synchronizer, and free from *F* + 1 to the write's response for a write that follows an earlier transfer closely. A free hit may be counted or not, and a histogram word then may read anything from its sure count to that plus its free hits. The ``freeze`` run takes about 225,000 cycles and checks, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it checks
+   * - registers
+     - ``ID`` revision 2, ``CTRL`` written with 0 to 7 and random upper bits read back, and bit 2 written to ``STATUS``, ``REBUILD``, ``DROP0``, ``DROP1`` and ``MIN_COUNT`` leaving the freeze clear
+   * - set and clear at full load
+     - 200 hits per lane to distinct bins of channels 12 to 15 at 100 % load on both lanes around the write, read back so that each hit's fate shows, with at least 16 hits on each side of the edge
+   * - back-to-back across each edge
+     - one lane on one bin and the other on both halves of one word in every cycle, for both edges and with the lanes swapped
+   * - whole histograms while frozen
+     - every word of both lanes read twice while frozen, each pass equal to the model, which stops counting at the freeze, with the lane being read at 90 % load and the other at 100 %. The bit is then cleared right behind a histogram read, which opens the wider free window
+   * - full channel and rebuild
+     - no count and no full flag moves while frozen with a full channel in lane 0 and a bin at 65534 in lane 1, the drop counter counts, a rebuild at 75 % load halves the counts exactly and counts nothing, and counting resumes when the bit is cleared
+   * - resets
+     - the bit and the counts survive a fabric reset, and a core reset alone clears the bit and counting resumes
+
+``make check-eco3-hold`` runs the register-file hold proof on release 1.3's patched RTL with ``hist_freeze`` among the flip-flops that must hold, and ``make bad-input-eco3`` shows it failing on the bit loaded on its index without the write strobe. The same target shows the clock and scan checks failing when the freeze register is listed among the spare flip-flops.
+
+Thirteen mutants of the changed logic (``tests/cases/eco3/``) are listed as faults of the release 1.3 sign-off configuration: the freeze ignored in either lane, taken when the word is read, taken one stage early, taken from the write data a cycle early, also blocking the halving, still setting a full flag, stopping only the memory write, without reset, written from bit 1, read back in bit 3, written by any control register write, and revision 1. The one taken one stage early changes only the hit at *F* + 1, so it is caught only because the bench holds that hit to the new value. The bench leaves these untested: a free hit that resolves to the old value (every one resolved to the new value), a freeze write while ``hclk`` is shifted against its nominal phase (the bench takes *H* as the address phase plus two nominal periods), and free hits combined with the histogram reads that the bench tracks during traffic.
+
 Own checks
 ----------
 
@@ -115,3 +142,5 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
      - four-state simulation in Icarus: no control output unknown after each reset
    * - ``check-eco1-hold`` (release 1.1)
      - a proof on the patched register file that no flip-flop but ``irq_level`` changes in a cycle that release 1.0's clock enable leaves out
+   * - ``check-eco3-hold`` (release 1.3)
+     - the same proof on release 1.3's patched register file, with ``hist_freeze`` among the flip-flops that must hold

@@ -205,3 +205,54 @@ figure = "nets_rerouted"
 max = 60
 
 # Mutants of the changed logic, each caught by a bench run on the patched copy
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_access_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_any_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_blocks_halving.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_lane0_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_lane1_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_read_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_readback.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_sets_full.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_write_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_write_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_freeze_write_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco3/mutant_revision.patch"
+fails = "bench"
