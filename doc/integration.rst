@@ -358,11 +358,11 @@ Release 1.3 is release 1.2's layout with the histogram freeze and revision 2 of 
 
 ``CTRL`` is written as a whole, so software that changes ``IRQ_EN`` or ``FULL_IRQ_EN`` must write bit 2 back as it wants it. Software written for release 1.2 that writes ones to the unused bits of ``CTRL`` stops the histograms, so check the revision in ``ID`` before writing bit 2, as for bit 1 in release 1.1. A read of a histogram word still needs idle cycles of its lane and times out at 100 % load on that lane, frozen or not.
 
-No port changes. The views of release 1.3 written by hand from the trial layout of run R45 have the same LEF as release 1.2's views (run R37), and every port capacitance of the three Liberty models within 0.1 fF of them. ``make eco3-views`` writes them into ``build/eco3/views/`` with the files of the release 1.2 table above, and ``make eco3-compare-views`` compares them with the layout's own timing. Scan chain 4 holds 445 registers, one more than in release 1.2, with the freeze register between ``u_regs.window1[27]`` and ``u_regs.thresholds1[36]``, and ``coypu_hcu.scan_chains.txt`` gives the new order. Release 1.3 needs its own scan patterns.
+No port changes. In run R47's build folder, release 1.3's LEF is byte-identical to release 1.2's (run R48), and every port capacitance of the three Liberty models equals release 1.2's but that of ``haddr[4]`` at the typical corner, 16.8 fF against 16.9 fF. ``make eco3-views`` writes them into ``build/eco3/views/`` with the files of the release 1.2 table above, and ``make eco3-compare-views`` compares them with the layout's own timing. Scan chain 4 holds 445 registers, one more than in release 1.2, with the freeze register between ``u_regs.window1[27]`` and ``u_regs.thresholds1[36]``, and ``coypu_hcu.scan_chains.txt`` gives the new order. Release 1.3 needs its own scan patterns.
 
-The layer comparison of ``make eco3-masks`` gives the masks that change against release 1.2. On run R45's layout these were:
+The layer comparison of ``make eco3-masks`` gives the masks that change against release 1.2. On the layout of runs R45 and R47, which is the same database, these were:
 
-.. list-table:: Layers that differ from release 1.2 (run R45, KLayout XOR by layer)
+.. list-table:: Layers that differ from release 1.2 (run R47, KLayout XOR by layer)
    :header-rows: 1
 
    * - Layer (GDS)

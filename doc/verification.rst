@@ -112,7 +112,7 @@ The release 1.3 testbench is release 1.1's with the patch ``eco/eco3/bench.patch
 
 ``make check-eco3-hold`` runs the register-file hold proof on release 1.3's patched RTL with ``hist_freeze`` among the flip-flops that must hold, and ``make bad-input-eco3`` shows it failing on the bit loaded on its index without the write strobe. The same target shows the clock and scan checks failing when the freeze register is listed among the spare flip-flops.
 
-Thirteen mutants of the changed logic (``tests/cases/eco3/``) are listed as faults of the release 1.3 sign-off configuration: the freeze ignored in either lane, taken when the word is read, taken one stage early, taken from the write data a cycle early, also blocking the halving, still setting a full flag, stopping only the memory write, without reset, written from bit 1, read back in bit 3, written by any control register write, and revision 1. The one taken one stage early changes only the hit at *F* + 1, so it is caught only because the bench holds that hit to the new value. The bench leaves these untested: a free hit that resolves to the old value (every one resolved to the new value), a freeze write while ``hclk`` is shifted against its nominal phase (the bench takes *H* as the address phase plus two nominal periods), and free hits combined with the histogram reads that the bench tracks during traffic.
+Thirteen mutants of the changed logic (``tests/cases/eco3/``) are listed as faults of the release 1.3 sign-off configuration, and the sign-off of run R47 found every one caught by the bench: the freeze ignored in either lane, taken when the word is read, taken one stage early, taken from the write data a cycle early, also blocking the halving, still setting a full flag, stopping only the memory write, without reset, written from bit 1, read back in bit 3, written by any control register write, and revision 1. The one taken one stage early changes only the hit at *F* + 1, so it is caught only because the bench holds that hit to the new value. The bench leaves these untested: a free hit that resolves to the old value (every one resolved to the new value), a freeze write while ``hclk`` is shifted against its nominal phase (the bench takes *H* as the address phase plus two nominal periods), and free hits combined with the histogram reads that the bench tracks during traffic.
 
 Own checks
 ----------

@@ -294,3 +294,67 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 32,918 placed
+   * - R43
+     - release 1.3 trial of the metal-only ECO on R37's release 1.2 database: routed, 1 antenna violation at the mux input (Metal4 ratio 280 for 200), ``net249`` at 10 loads
+     - +0.331
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers
+     - 33,829 placed, 0 added
+   * - R44
+     - release 1.3 trial: mux data from ``net8027``, finish strobe from ``net251``; fanout met, 1 antenna violation at ``_34474_/A`` on the rerouted ``net8027``
+     - +0.399
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers
+     - 33,829 placed, 0 added
+   * - R45
+     - release 1.3 trial: mux data from ``net1936``; clean route, trial sign-off without the bench groups passed 23 checks, 0 cells changed, 44 nets rerouted
+     - +0.333
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,829 placed, 0 added
+   * - R46
+     - release 1.3, make eco3-signoff from an empty build folder (b4ef252, moved to dd9e8c3 before any release 1.3 stage): SIGNOFF FAIL on the missing record row only, 31 passed; own checks passed; database identical to R45's
+     - +0.333
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,829 placed, 0 added
+   * - R47
+     - release 1.3, make eco3-signoff RECORD=--record from an empty build folder on dd9e8c3: SIGNOFF PASS, 31 passed with lock, frozen (base layers kept) and goals; own checks passed; 97 minutes
+     - +0.333
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,829 placed, 0 added
+   * - R48
+     - release 1.2, make eco2-signoff in R47's build folder and commit: SIGNOFF PASS, 31 passed with the record; own checks passed
+     - +0.335
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,829 placed
+   * - R49
+     - release 1.1, make eco1-signoff in R47's build folder and commit, beside R50: SIGNOFF PASS, 32 passed with the record; own checks passed
+     - +0.146
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,098 placed
+   * - R50
+     - release 1.0, make signoff in the same build folder and commit, beside R49: SIGNOFF PASS with lock, goals and record; own checks passed
+     - +0.402
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed

@@ -47,3 +47,19 @@ coypu_hcu_eco2,setup_slack_ns,0.334845
 coypu_hcu_eco2,synth_cells,23561
 coypu_hcu_eco2,timed_endpoints,17971
 coypu_hcu_eco2,wire_length_um,2.10892e+06
+coypu_hcu_eco3,bench_lane_hits_per_cycle,1
+coypu_hcu_eco3,bench_latency_cycles,10
+coypu_hcu_eco3,bench_rebuild_cycles,7638
+coypu_hcu_eco3,cell_area_um2,515028
+coypu_hcu_eco3,core_area_um2,2.04689e+06
+coypu_hcu_eco3,die_area_um2,2.1733e+06
+coypu_hcu_eco3,excepted_endpoints,1486
+coypu_hcu_eco3,exceptions,17
+coypu_hcu_eco3,hold_slack_ns,0.028068
+coypu_hcu_eco3,max_delays_ns,8
+coypu_hcu_eco3,period_ns,8.695
+coypu_hcu_eco3,power_mw,35.897
+coypu_hcu_eco3,setup_slack_ns,0.333399
+coypu_hcu_eco3,synth_cells,23931
+coypu_hcu_eco3,timed_endpoints,17978
+coypu_hcu_eco3,wire_length_um,2.11181e+06

@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1 and 1.2.** Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38 and R41 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (see Release 1.2 below), and `make eco2-signoff` from an empty build folder ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check and the ECO's targets among the passed checks, and all own checks passed (run R37, and R40 on commit b00132e). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, releases 1.0, 1.1, 1.2 and 1.3.** Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -31,6 +31,12 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 | ECO 1.2: spare cells | every row within about 150 um of a group | 45 groups of 16; every row point within 148.4 um of a group's starting place, and within 170.3 um of every cell of some group after legalization | 1.2, R37, ECO report |
 | ECO 1.2: scan | every flip-flop on a chain, shift hold met at the fast corner | 3,209 flip-flops on 8 chains (chains 3 and 6: 445), 45 unclocked spares off; chain net hold +0.151 ns | 1.2, R37, own scan check and sign-off |
 | static IR drop, power, release 1.2 | 3 % per rail | 0.09 %, 35.89 mW on the workload | 1.2, R37, bbedb11 |
+| core clock, release 1.3 | 8.695 ns at the slow corner | setup slack +0.333 ns (slow, func); the worst path through the rewired spares +0.528 ns, into `u_bridge.response_data[6]`; hold slack +0.028 ns (fast, func), at least +0.073 ns in shift; the new chain net +0.188 ns | 1.3, R47, dd9e8c3 |
+| ECO 1.3: cells added, removed, moved, resized | 0 each (change request), base layers unchanged | 0, 0, 0, 0; frozen `base_layers` passed | 1.3, R47, frozen check |
+| ECO 1.3: nets rerouted | at most 60 (plan) | 44 (39 whose pins changed and 5 neighbours) | 1.3, R47, frozen check |
+| ECO 1.3: masks | metal and via masks only | Metal1 to Metal5 and Via1 to Via4 | 1.3, R47, `make eco3-masks` |
+| ECO 1.3: bench | 1 hit per cycle per lane, latency at most 12, rebuild under 16,000 cycles, freeze rule | 1.0, 10, 7,638 cycles; `freeze` run passed; 13 of 13 mutants caught | 1.3, R47, sign-off bench and faults |
+| static IR drop, power, release 1.3 | 3 % per rail | 0.09 %, 35.90 mW on the workload | 1.3, R47, dd9e8c3 |
 
 ## Building and testing
 
@@ -38,7 +44,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
@@ -52,6 +58,7 @@ You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, 
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact Python model, vectors written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | technology set-up, synthesis, the Tcl flow library and the block's stage scripts, the project's own checks |
+| `eco/` | patches and settings of the ECOs of releases 1.1, 1.2 and 1.3 |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | interface specification, design plan, integration notes, flow guide, verification, review table |
 | `runs/` | run table, run records, the correlation and setup margin records, the layout pictures |
@@ -147,3 +154,37 @@ Open points of release 1.2, each written down with its figure:
 - The input capacitance of `rst_n` and `test_mode` fell against release 1.0 (33.1 and 245.2 fF against 39.4 and 273.7 fF at the slow corner) although both gained a load, because the ECOs rerouted their nets shorter (integration notes, Release 1.2).
 - Neither run checked density or the kit's extra DRC rules, as for releases 1.0 and 1.1. The four VSS vias that release 1.0's grid left out are missing here too.
 
+
+## Release 1.3
+
+Release 1.3 is commit dd9e8c3. `make eco3-signoff THREADS=8 RECORD=--record` from an empty build folder on that commit (R47) built releases 1.0, 1.1 and 1.2 as their targets build them, then the ECO, and ended with SIGNOFF PASS on `signoff/coypu_hcu_eco3.toml`, with the lock, the frozen check (ports, pins, pin order, outline, placement, base layers and clock tree against release 1.2's final database) and the goals among the passed checks. Its views were written and compared, the own checks passed and the mask report was written. In the same build folder and commit, `make eco2-signoff`, `make eco1-signoff` and `make signoff` signed off releases 1.2, 1.1 and 1.0 again with SIGNOFF PASS and every own check passed (R48 to R50), each release's final database byte-identical to run R37's build. The commits after dd9e8c3 change documents and records only. Release 1.3 changes two registers, as the interface document gives them:
+
+- `CTRL` bit 2 is `HIST_FREEZE` (read and write, cleared by `rst_n`). While it is set, no hit is counted in either lane's histogram, and everything else goes on as in release 1.2. Each hit follows the bit's value in the cycle in which its histogram word is updated, and the interface states which hits around the write are surely counted, surely not counted and free.
+- `ID` bits [7:5] read 2.
+
+Every cell, fill included, stands where release 1.2 put it. The new register is release 1.2's spare flip-flop `spare_g28_flop_0`, nearest the register file, on a leaf of the register file's gated clock, on the core reset and stitched into chain 4 (445 registers). Twelve spare gates and buffers of groups g19, g22, g25, g26 and g28 form the write mux, the readback of bit 2, bit 6 of the revision and the gating of each lane's count enable, and one released pin moves to drop bit 5 of the revision. The other 44 spare flip-flops and every unused spare stay tied. The changed masks are Metal1 to Metal5 and Via1 to Via4, so the wafers must be held before Metal1. The design plan (Release 1.3 ECO) gives the cut points, the spares, the freeze net's wires and timing budget, the scan stitch and the targets, the integration notes (Release 1.3) the register and mask changes, and the review table the plan's review (T1 to T10).
+
+    make eco3-signoff     # releases 1.0, 1.1 and 1.2 as their targets build them, then the ECO, signoff/coypu_hcu_eco3.toml, views, own checks and the mask report
+    make eco3-bench       # the patched bench on the patched copy, with the lock (run in CI)
+    make eco3-report-paths eco3-picture bad-input-eco3
+
+The RTL, model, bench and interface changes are patches in `eco/eco3/`, applied to a copy of release 1.1's patched sources under `build/eco3/src`, and the patched RTL is synthesized with release 1.0's script as `files.synth`. The layout change is `flow/coypu_hcu/metal_eco.tcl` with `eco/eco3/settings.tcl`, in `build/eco3/flow`. It runs no repair, resize, buffering, placement or fill step and stops if any cell changed. `make eco3-signoff` runs the sign-off first, then the views, their comparison, the own checks that apply to an ECO (the register-file hold proof on release 1.3's RTL, clock, current, TopMetal2, scan with no off-chain list and the 44 spare flip-flops named, reset) and `make eco3-masks`, a KLayout XOR of the GDS against release 1.2's by layer that fails if a base layer differs.
+
+![Spare cells used (red) and released cells with rewired pins (orange), with the new wires, on release 1.2's placement](runs/eco3_cells.png)
+
+| Run | What ran | Result |
+|---|---|---|
+| R43 | trial of the ECO script by hand on R37's release 1.2 database | routed clean of DRC; one antenna violation at the write mux's data input (Metal4 ratio 280 for 200) on a 470 um wire from the bridge, and `net249` at 10 loads for 8 |
+| R44 | trial with the mux's data from the buffer output `net8027` and the finish strobe from `net251` | fanout met; the rerouted `net8027` (1,249 um) broke the antenna ratio at `_34474_/A` |
+| R45 | trial with the mux's data from `net1936`, the same buffer's input | clean route; trial sign-off without the bench groups passed 23 checks; 0 cells changed, 44 nets rerouted |
+| R46 | `make eco3-signoff THREADS=8` from an empty build folder, commit b4ef252 moved to dd9e8c3 before any release 1.3 stage | SIGNOFF FAIL on the missing record row only, 31 passed; own checks, views and mask report passed; release 1.3's database byte-identical to R45's |
+| R47 | `make eco3-signoff THREADS=8 RECORD=--record` from an empty build folder, commit dd9e8c3 | SIGNOFF PASS: 31 checks passed, lock, frozen (ports, pins, pin_order, outline, placement, base_layers, clock_tree), goals (0 added, removed, moved and resized, 44 rerouted), faults (13 of 13), equiv, rtl, bench, gatesim, timing, DRC and LVS among them; not applicable: rebuilt, levels, record (written by this run). Views written and compared, own checks passed, mask report written. Releases 1.0 to 1.2 byte-identical to R37's build. 97 minutes |
+| R48 | `make eco2-signoff THREADS=8` in R47's build folder and commit | SIGNOFF PASS coypu_hcu_eco2: 31 passed, the record among them; views compared; own checks passed. 25 minutes |
+| R49, R50 | `make eco1-signoff` and `make signoff`, side by side, in the same build folder and commit | SIGNOFF PASS for both (release 1.1: 32 passed; release 1.0: 30 passed, lock, goals and record among them); own checks passed. 25 minutes each. `make own-checks-bad-inputs` then caught all 21 bad inputs, the three of release 1.3 among them |
+
+Open points of release 1.3, each written down with its figure:
+
+- The two `sg13g2_nand2_1` whose output nets the new readback gates took over (`_37510_`, `_37436_`) and `eco1_149` drive nothing and keep their inputs. Their 16 stuck-at faults and the 3,698 of the unused spares cannot be detected, and no fault simulation or pattern set was made for release 1.3 (design plan, Release 1.3 ECO).
+- The bench holds the hit at *F* + 1 to the new value, as every simulation without delays gives, so a free hit resolving to the old value was never exercised. It takes the `hclk` edge of a write from the nominal period, and it does not combine free hits with the histogram reads that it tracks during traffic (verification notes, Release 1.3).
+- The freeze net to lane 0 runs 990 um through one `sg13g2_buf_2`, and bit 6's readback gate lies 174 um from the bridge, which leaves that read path +0.528 ns against +1.35 ns before.
+- Neither the density of the changed layers nor the kit's extra DRC rules were checked. The four VSS vias that release 1.0's grid left out are missing here too.
