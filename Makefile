@@ -211,12 +211,26 @@ report-paths:
 	PATHS_DB=$(FINAL_DB) PATHS_SPEF_SLOW=$(SPEF_slow) PATHS_SPEF_FAST=$(SPEF_fast) PATHS_REPORT=$(PATHS_DIR)/paths.rpt \
 	  $(CHECK_OPENROAD) flow/scripts/worst_paths.tcl | tee $(PATHS_DIR)/paths.log
 
-# Whole sign-off from a clean build, then the project's own checks
-# RECORD=--record renews runs/signoff.csv from this run's figures.
+# Whole sign-off of every level from a clean build, with the project's own checks
+# Each level's target runs even when an earlier one fails, and the target fails
+# if any did. RECORD=--record renews runs/signoff.csv from the runs' figures.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 RECORD ?=
+SIGNOFF_LEVELS := release10-signoff eco1-signoff eco2-signoff eco3-signoff grade125-signoff own-checks-bad-inputs \
+  grade125-bad-inputs
 
-signoff: $(FINAL_GDS)
+.PHONY: release10-signoff
+
+signoff:
+	status=0 ; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: make $$level" ; \
+	  $(MAKE) --no-print-directory $$level || { status=1 ; echo "signoff: $$level failed" ; } ; \
+	done ; \
+	exit $$status
+
+# Release 1.0, rebuilt and signed off as released
+release10-signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory views
 	signoff validate signoff/coypu_hcu.toml
 	status=0 ; \
@@ -251,6 +265,10 @@ ci:
 	$(MAKE) --no-print-directory eco3-bench
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory grade125-bench
+	$(MAKE) --no-print-directory check-grade125-proofs
+	$(MAKE) --no-print-directory grade125-flow-ci
+	$(MAKE) --no-print-directory grade125-early
 
 # Placement picture
 picture: $(FLOW)/place.png
@@ -345,12 +363,15 @@ check-correlation:
 	$(PYTHON) flow/checks/correlation.py --def $(FLOW)/6_final.def --extract $(CHECKS)/correlation/extract.spef \
 	  --wire-rc flow/coypu_hcu/wire_rc.tcl --estimate $(CHECKS)/correlation/estimate.spef \
 	  --run "routed wires of $(FLOW)/6_final.def, extract_parasitics on $(FINAL_DB) with the kit's IHP_rcx_patterns.rules, estimate_parasitics -global_routing on $(GRT_DB) at the typical corner" \
-	  --report $(CHECKS)/correlation.rpt --record runs/correlation.rst | tee $(CHECK_LOGS)/correlation.log
+	  --report $(CHECKS)/correlation.rpt --record $(CORRELATION_RECORD) | tee $(CHECK_LOGS)/correlation.log
 
 # Setup margin per stage against the routed layout before the ECO
 # The routed, filled layout is extracted with the kit's rules and sign-off's slow-corner
 # scale, and every stage is judged against it. MARGINS_FROM names the layout that the
 # flow's margins in setup.tcl were derived on.
+MARGIN_SETUP ?= flow/coypu_hcu/setup.tcl
+MARGIN_RECORD ?= runs/setup_margin.rst
+CORRELATION_RECORD ?= runs/correlation.rst
 MARGINS_FROM ?= run R24's routed layout before the ECO, the first with the crossing channel
 MARGIN_DETAIL := STAGE_DETAIL_WINDOW=0.5
 check-margin:
@@ -368,13 +389,13 @@ check-margin:
 	  STAGE_SLACK=$(CHECKS)/margin/routed.tsv STAGE_SPEF=$(CHECKS)/margin/routed.spef \
 	  STAGE_DETAIL=$(CHECKS)/margin/routed_paths.tsv STAGE_DETAIL_WINDOW=3.0 \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_routed.log
-	$(PYTHON) flow/checks/margin.py --setup flow/coypu_hcu/setup.tcl \
+	$(PYTHON) flow/checks/margin.py --setup $(MARGIN_SETUP) \
 	  --stage "placement=$(CHECKS)/margin/place.tsv=$(CHECKS)/margin/place_paths.tsv=place(setup_margin)" \
 	  --stage "clock tree=$(CHECKS)/margin/clock.tsv=$(CHECKS)/margin/clock_paths.tsv=repair(setup_margin)" \
 	  --stage "global route=$(CHECKS)/margin/route.tsv=$(CHECKS)/margin/route_paths.tsv=route(setup_margin)" \
 	  --routed $(CHECKS)/margin/routed.tsv --routed-paths $(CHECKS)/margin/routed_paths.tsv \
 	  --run "$(FINISH_DB), extract_parasitics with the kit's IHP_rcx_patterns.rules, capacitance x1.12 for the slow corner" \
-	  --margins-from "$(MARGINS_FROM)" --report $(CHECKS)/margin.rpt --record runs/setup_margin.rst \
+	  --margins-from "$(MARGINS_FROM)" --report $(CHECKS)/margin.rpt --record $(MARGIN_RECORD) \
 	  | tee $(CHECK_LOGS)/margin.log
 
 # Scan shift through every chain of the final netlist
@@ -457,14 +478,14 @@ bad-input-correlation:
 bad-input-margin:
 	@mkdir -p $(BAD)/margin
 	test -s $(CHECKS)/margin/route.tsv && test -s $(CHECKS)/margin/routed.tsv
-	margin=$$(sed -n 's/^set route(setup_margin) //p' flow/coypu_hcu/setup.tcl) ; \
+	margin=$$(sed -n 's/^set route(setup_margin) //p' $(MARGIN_SETUP)) ; \
 	awk -F '\t' -v margin=$$margin '$$2 >= margin { print $$1; exit }' $(CHECKS)/margin/route.tsv > $(BAD)/margin/endpoint.txt
 	test -s $(BAD)/margin/endpoint.txt
 	awk -F '\t' -v OFS='\t' 'NR == FNR { late[$$1] = 1; next } $$1 in late { $$2 = -0.05 } { print }' \
 	  $(BAD)/margin/endpoint.txt $(CHECKS)/margin/routed.tsv > $(BAD)/margin/routed_late.tsv
 	$(EXPECT_FAILURE) --name "margin with an endpoint that met the global-route margin and fails routed" \
 	  --says "global route: 1 endpoints met the flow's margin" --log $(BAD)/margin.log -- \
-	  $(PYTHON) flow/checks/margin.py --setup flow/coypu_hcu/setup.tcl \
+	  $(PYTHON) flow/checks/margin.py --setup $(MARGIN_SETUP) \
 	  --stage "global route=$(CHECKS)/margin/route.tsv=$(CHECKS)/margin/route_paths.tsv=route(setup_margin)" \
 	  --routed $(BAD)/margin/routed_late.tsv --routed-paths $(CHECKS)/margin/routed_paths.tsv --run "bad input" \
 	  --margins-from "bad input" --report $(BAD)/margin.rpt
@@ -1006,3 +1027,292 @@ $(ECO3)/eco3_cells.png: $(ECO3_FINAL_GDS) flow/scripts/eco_picture.py
 	$(CHECK_ODB_PYTHON) flow/scripts/eco_picture.py dump --db $(ECO3_FINAL_DB) --start $(ECO2_FINAL_DB) \
 	  --spares '$(ECO2_SPARES)' --used-file $(ECO3_FLOW)/reports/metal_eco.rpt --rewiring --boxes $(ECO3)/eco3_cells.json
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/eco_picture.py draw --boxes $(ECO3)/eco3_cells.json --legend --out $@
+
+# Release 1.4: the 125 MHz speed grade, implemented anew on release 1.0's outline and pins
+# The copy takes release 1.0's sources with the patches of eco/eco1, eco/eco3 and
+# grade125, in that order. The speed grade's own stage scripts are the floorplan
+# and placement; every other stage runs release 1.0's script with the speed
+# grade's settings (flow/coypu_hcu_125/stage.tcl).
+GRADE := $(BUILD)/grade125
+GRADE_SRC := $(GRADE)/src
+GRADE_FLOW := $(GRADE)/flow
+GRADE_STAMPS := $(GRADE)/stamps
+GRADE_LOGS := $(GRADE)/logs
+GRADE_PATCHES := $(addprefix grade125/,rtl.patch design.patch interface.patch)
+GRADE_DESIGN := $(GRADE)/design.json
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_SOURCES)) $(GRADE_SRC)/rtl/hcu_init.sv
+GRADE_NETLIST := $(GRADE)/synth/coypu_hcu.v
+GRADE_SDC := constraints/func_125.sdc
+GRADE_LIBRARY := $(FLOW_LIBRARY) flow/coypu_hcu_125/setup.tcl flow/coypu_hcu_125/stage.tcl
+GRADE_OPENROAD = THREADS=$(THREADS) SDC=$(GRADE_SDC) FLOW_DIR=$(GRADE_FLOW) openroad -no_init -threads $(THREADS) -exit
+GRADE_RUN = $(GRADE_OPENROAD) flow/coypu_hcu_125/stage.tcl
+GRADE_SET = --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+GRADE_FLOORPLAN_DB := $(GRADE_FLOW)/2_floorplan.odb
+GRADE_GLOBAL_PLACE_DB := $(GRADE_FLOW)/3_1_place_gp.odb
+GRADE_SCAN_DB := $(GRADE_FLOW)/3_2_place_scan.odb
+GRADE_PLACE_DB := $(GRADE_FLOW)/3_place.odb
+GRADE_TREE_DB := $(GRADE_FLOW)/4_1_cts.odb
+GRADE_CTS_DB := $(GRADE_FLOW)/4_cts.odb
+GRADE_GLOBAL_ROUTE_DB := $(GRADE_FLOW)/5_1_grt.odb
+GRADE_ROUTE_DB := $(GRADE_FLOW)/5_2_route.odb
+GRADE_FINISH_DB := $(GRADE_FLOW)/6_1_finish.odb
+GRADE_FINISH_GDS := $(GRADE_FLOW)/6_1_finish.gds
+GRADE_FINAL_DB := $(GRADE_FLOW)/6_final.odb
+GRADE_FINAL_GDS := $(GRADE_FLOW)/6_final.gds
+GRADE_CHAINS := $(GRADE_FLOW)/reports/scan_chains.txt
+GRADE_VIEWS := $(GRADE)/views
+GRADE_CHECKS := $(GRADE)/checks
+GRADE_SIGNOFF_OUT := $(BUILD)/signoff/grade125
+GRADE_SPARES := spare_g*_flop_*
+
+.PHONY: grade125 grade125-synth grade125-floorplan grade125-global-place grade125-place grade125-cts grade125-global-route \
+  grade125-route grade125-bench grade125-signoff grade125-views grade125-compare-views grade125-report-paths \
+  grade125-picture grade125-own-checks grade125-flow-ci grade125-early
+
+grade125: $(GRADE_FINAL_GDS)
+grade125-synth: $(GRADE_NETLIST)
+grade125-floorplan: $(GRADE_FLOORPLAN_DB)
+grade125-global-place: $(GRADE_GLOBAL_PLACE_DB)
+grade125-place: $(GRADE_PLACE_DB)
+grade125-cts: $(GRADE_CTS_DB)
+grade125-global-route: $(GRADE_GLOBAL_ROUTE_DB)
+grade125-route: $(GRADE_ROUTE_DB)
+
+# Content stamps
+$(GRADE_STAMPS)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES) $(ECO1_SOURCES)
+
+$(GRADE_STAMPS)/synth.stamp: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(ECO1_PATCHES) $(ECO3_PATCHES) grade125/rtl.patch $(RTL_SOURCES) \
+	  --set "COEF_WIDTH=$(COEF_WIDTH)" --set "YOSYS=$(YOSYS_VERSION)"
+
+$(GRADE_STAMPS)/floorplan.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/floorplan.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
+
+$(GRADE_STAMPS)/global_place.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/global_place.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
+
+$(GRADE_STAMPS)/scan.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/scan.tcl $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc $(GRADE_SET)
+
+$(GRADE_STAMPS)/place.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/place.tcl flow/coypu_hcu_125/spares.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
+
+$(GRADE_STAMPS)/cts.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/clock.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
+
+$(GRADE_STAMPS)/cts_repair.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/clock_repair.tcl flow/coypu_hcu_125/repair.tcl flow/coypu_hcu/shift_hold.tcl \
+	  $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc $(GRADE_SET)
+
+$(GRADE_STAMPS)/global_route.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/global_route.tcl flow/coypu_hcu_125/repair.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
+
+$(GRADE_STAMPS)/route.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/route.tcl $(GRADE_LIBRARY) $(GRADE_SET)
+
+$(GRADE_STAMPS)/finish.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/finish.tcl flow/scripts/stream.py $(GRADE_LIBRARY) $(GRADE_SET)
+
+$(GRADE_STAMPS)/eco.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc \
+	  constraints/common.sdc $(GRADE_SET)
+
+$(GRADE_STAMPS)/views.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/views.tcl $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc $(GRADE_SET)
+
+# Patched copy of the sources
+$(GRADE_DESIGN): $(GRADE_STAMPS)/source.stamp flow/scripts/eco_design.py
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC) $(GRADE_LOGS)
+	cp -r $(ECO1_COPIED) $(GRADE_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES); do echo "grade125: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -r - -d $(GRADE_SRC) < $$patch; done
+	$(PYTHON) flow/scripts/eco_design.py --copy $(GRADE_SRC) --out $@
+
+# Synthesis of the patched RTL with release 1.0's script
+# The copy is remade whenever a document changes, so the netlist follows only
+# the content of the RTL and its patches.
+$(GRADE_NETLIST): $(GRADE_STAMPS)/synth.stamp $(PLATFORM) | $(GRADE_DESIGN)
+	TMPDIR=/tmp THREADS=$(THREADS) COEF_WIDTH=$(COEF_WIDTH) SYNTH_DIR=$(GRADE)/synth RTL_SOURCES="$(GRADE_RTL)" \
+	  yosys -q -l $(GRADE_LOGS)/1_synth.log -c flow/synth.tcl
+	@grep -A3 "cells$$" $(GRADE)/synth/cells.rpt | head -4
+
+# Floorplan on release 1.0's outline and pins, scan and power grid
+$(GRADE_FLOORPLAN_DB): $(GRADE_STAMPS)/floorplan.stamp $(GRADE_NETLIST) $(FLOORPLAN_DB)
+	@mkdir -p $(GRADE_LOGS)
+	$(GRADE_OPENROAD) flow/coypu_hcu_125/floorplan.tcl | tee $(GRADE_LOGS)/2_floorplan.log
+
+$(GRADE_GLOBAL_PLACE_DB): $(GRADE_STAMPS)/global_place.stamp $(GRADE_FLOORPLAN_DB)
+	GRADE_STAGE=flow/coypu_hcu/global_place.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/3_1_place_gp.log
+
+$(GRADE_SCAN_DB): $(GRADE_STAMPS)/scan.stamp $(GRADE_GLOBAL_PLACE_DB)
+	GRADE_STAGE=flow/coypu_hcu/scan.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/3_2_place_scan.log
+
+$(GRADE_PLACE_DB): $(GRADE_STAMPS)/place.stamp $(GRADE_SCAN_DB)
+	$(GRADE_OPENROAD) flow/coypu_hcu_125/place.tcl | tee $(GRADE_LOGS)/3_place.log
+
+$(GRADE_TREE_DB): $(GRADE_STAMPS)/cts.stamp $(GRADE_PLACE_DB)
+	GRADE_STAGE=flow/coypu_hcu/clock.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/4_1_cts.log
+
+$(GRADE_CTS_DB): $(GRADE_STAMPS)/cts_repair.stamp $(GRADE_TREE_DB)
+	$(GRADE_OPENROAD) flow/coypu_hcu_125/clock_repair.tcl | tee $(GRADE_LOGS)/4_2_cts_repair.log
+	GRADE_STAGE=flow/coypu_hcu/shift_hold.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/4_cts.log
+
+$(GRADE_GLOBAL_ROUTE_DB): $(GRADE_STAMPS)/global_route.stamp $(GRADE_CTS_DB)
+	$(GRADE_OPENROAD) flow/coypu_hcu_125/global_route.tcl | tee $(GRADE_LOGS)/5_1_grt.log
+
+$(GRADE_ROUTE_DB): $(GRADE_STAMPS)/route.stamp $(GRADE_GLOBAL_ROUTE_DB)
+	GRADE_STAGE=flow/coypu_hcu/route.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/5_2_route.log
+
+$(GRADE_FINISH_GDS): $(GRADE_STAMPS)/finish.stamp $(GRADE_ROUTE_DB)
+	GRADE_STAGE=flow/coypu_hcu/finish.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/6_1_finish.log
+	$(STREAM) --def $(GRADE_FLOW)/6_1_finish.def --out $@ | tee -a $(GRADE_LOGS)/6_1_finish.log
+
+$(GRADE_FINAL_GDS): $(GRADE_STAMPS)/eco.stamp $(GRADE_FINISH_GDS)
+	GRADE_STAGE=flow/coypu_hcu/eco.tcl $(GRADE_RUN) | tee $(GRADE_LOGS)/6_final.log
+	$(STREAM) --def $(GRADE_FLOW)/6_final.def --out $@ | tee -a $(GRADE_LOGS)/6_final.log
+
+# The locked bench on the speed grade's copy, with the lock, run in CI
+grade125-bench: $(GRADE_DESIGN)
+	signoff run -j $(THREADS) signoff/coypu_hcu_125.toml --only lock,design,bench --out $(BUILD)/signoff/grade125_bench
+
+# Hand-off views, as release 1.0's views target writes them
+GRADE_VIEW_RUN = VIEW_DIR=$(GRADE_VIEWS) GRADE_STAGE=flow/coypu_hcu/views.tcl $(GRADE_RUN)
+grade125-views: $(GRADE_VIEWS)/coypu_hcu.gds
+
+$(GRADE_VIEWS)/coypu_hcu.v: $(GRADE_FINAL_GDS)
+	@mkdir -p $(GRADE_VIEWS)
+	VIEW_CORNER=slow VIEW_ABSTRACT=1 $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_abstract.log
+
+$(GRADE_VIEWS)/coypu_hcu.gds: $(GRADE_STAMPS)/views.stamp $(GRADE_VIEWS)/coypu_hcu.v
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_func.log
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(subst SDC=$(GRADE_SDC),SDC=constraints/shift.sdc,$(GRADE_VIEW_RUN)) \
+	  | tee $(GRADE_LOGS)/views_shift.log
+	VIEW_CORNER=slow $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_slow.log
+	VIEW_CORNER=typical $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_typical.log
+	VIEW_CORNER=fast $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_fast.log
+	cp $(GRADE_CHAINS) $(GRADE_VIEWS)/coypu_hcu.scan_chains.txt
+	cp $(GRADE_FINAL_GDS) $@
+
+# Views against the speed grade's own timing and layout, and its pins against release 1.3's abstract
+# The pin comparison stops the target when a pin differs, since the speed grade
+# must drop into release 1.3's place in the chip.
+grade125-compare-views:
+	$(MAKE) --no-print-directory compare-views VIEWS=$(GRADE_VIEWS) FLOW=$(GRADE_FLOW) SDC=$(GRADE_SDC)
+	@mkdir -p $(GRADE_VIEWS)/compare_release13
+	COMPARE_STEP=pins COMPARE_DIR=$(GRADE_VIEWS)/compare_release13 VIEW_DIR=$(ECO3_VIEWS) FLOW_DIR=$(GRADE_FLOW) \
+	  $(CHECK_OPENROAD) flow/scripts/compare_views.tcl | tee $(GRADE_VIEWS)/compare_release13/pins.log
+	grep -q "block terminals, 0 differ, same size" $(GRADE_VIEWS)/compare_release13/pins.log
+
+# Sign-off of the speed grade, its views, then the own checks on its layout
+grade125-signoff: $(GRADE_FINAL_GDS) $(GRADE_VIEWS)/coypu_hcu.v $(GRADE_DESIGN) $(GRADE_NETLIST)
+	signoff validate signoff/coypu_hcu_125.toml
+	status=0 ; \
+	signoff run -j $(THREADS) signoff/coypu_hcu_125.toml $(RECORD) --out $(GRADE_SIGNOFF_OUT) | tee $(GRADE_LOGS)/signoff.log || status=1 ; \
+	$(MAKE) --no-print-directory grade125-views || status=1 ; \
+	$(MAKE) --no-print-directory grade125-compare-views || status=1 ; \
+	$(MAKE) --no-print-directory grade125-own-checks || status=1 ; \
+	exit $$status
+
+# Own checks on the speed grade's layout
+# The outline is release 1.0's by construction, so the floorplan check compares
+# it, and every pin, with release 1.0's floorplan instead of the 52 % target.
+GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) FLOW=$(GRADE_FLOW) SDC=$(GRADE_SDC) PLACE_DB=$(GRADE_PLACE_DB) \
+  CLOCK_DB=$(GRADE_CTS_DB) GRT_DB=$(GRADE_GLOBAL_ROUTE_DB) FINISH_DB=$(GRADE_FINISH_DB) FINAL_DB=$(GRADE_FINAL_DB) \
+  FINAL_GDS=$(GRADE_FINAL_GDS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) SCAN_NETLIST=$(GRADE_VIEWS)/coypu_hcu.v \
+  SCAN_CHAINS=$(GRADE_CHAINS) SCAN_SPARES='$(GRADE_SPARES)' CLOCK_SPARES='$(GRADE_SPARES)' RESET_DESIGN=$(GRADE_DESIGN) \
+  MARGIN_SETUP=flow/coypu_hcu_125/setup.tcl MARGIN_RECORD=runs/grade125_setup_margin.rst \
+  CORRELATION_RECORD=runs/grade125_correlation.rst MARGINS_FROM="$(GRADE_MARGINS_FROM)"
+GRADE_MARGINS_FROM := release 1.0's margins, derived on run R24's routed layout before the ECO
+
+grade125-own-checks:
+	@mkdir -p $(GRADE_CHECKS)/logs
+	status=0 ; $(MAKE) --no-print-directory grade125-floorplan-check CHECK_DB=$(GRADE_FINAL_DB) || status=1 ; \
+	$(MAKE) --no-print-directory check-grade125-hold || status=1 ; \
+	$(MAKE) --no-print-directory check-grade125-proofs || status=1 ; \
+	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-correlation check-margin check-scan \
+	  check-reset $(GRADE_CHECK_VARS) || status=1 ; \
+	exit $$status
+
+grade125-floorplan-check:
+	@mkdir -p $(GRADE_LOGS)
+	THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit -python flow/scripts/floorplan_check.py \
+	  --db $(CHECK_DB) --floorplan $(GRADE_FLOW)/2_1_floorplan.odb --setup flow/coypu_hcu_125/setup.tcl \
+	  --reference $(FLOORPLAN_DB) | tee $(GRADE_LOGS)/floorplan_check.log
+
+# Synthesis through global placement with its checks, and the early sign-off, run in CI
+grade125-flow-ci: $(GRADE_GLOBAL_PLACE_DB)
+	CHECK_DB=$(GRADE_GLOBAL_PLACE_DB) CHECK_LEGAL=0 $(GRADE_OPENROAD) flow/lib/checks.tcl | tee $(GRADE_LOGS)/ci_checks.log
+	$(MAKE) --no-print-directory grade125-floorplan-check CHECK_DB=$(GRADE_GLOBAL_PLACE_DB)
+
+grade125-early: $(GRADE_GLOBAL_PLACE_DB)
+	signoff run -j $(THREADS) signoff/coypu_hcu_125.toml --early $(GRADE_GLOBAL_PLACE_DB) --out $(BUILD)/signoff/grade125_early
+
+# Worst setup paths at the slow corner and hold paths at the fast one, with cell locations
+grade125-report-paths:
+	$(MAKE) --no-print-directory report-paths FINAL_DB=$(GRADE_FINAL_DB) SDC=$(GRADE_SDC) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+	  PATHS_DIR=$(GRADE_CHECKS)
+
+# Layout picture
+grade125-picture: $(GRADE)/layout.png
+
+$(GRADE)/layout.png: $(GRADE_FINAL_DB) flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(GRADE_FINAL_DB) PICTURE=$@ $(GRADE_OPENROAD) flow/lib/picture.tcl \
+	  | tee $(GRADE_LOGS)/picture.log
+	@test -s $@
+
+# Register file hold proof on the speed grade's copy
+# The speed grade's register file clocks the interrupt level on the free clock,
+# so its clock gate opens only for a write, the end of a rebuild, a timeout or
+# a reset, and the proof shows that every other flop holds in all other cycles.
+GRADE_HOLD_SBY := $(GRADE_CHECKS)/grade125_hold.sby
+.PHONY: check-grade125-hold grade125-bad-inputs bad-input-grade125
+
+$(GRADE_HOLD_SBY): flow/checks/eco3_hold.sby $(GRADE_DESIGN)
+	@mkdir -p $(GRADE_CHECKS)
+	sed 's#^build/eco3/src/rtl/hcu_regs.sv$$#$(GRADE_SRC)/rtl/hcu_regs.sv#' $< > $@
+	grep -qF "$(GRADE_SRC)/rtl/hcu_regs.sv" $@
+
+check-grade125-hold: $(GRADE_HOLD_SBY)
+	@mkdir -p $(GRADE_CHECKS)/logs
+	$(PYTHON) flow/checks/eco1_hold.py --sby $(GRADE_HOLD_SBY) --out $(GRADE_CHECKS)/grade125_hold \
+	  | tee $(GRADE_CHECKS)/logs/grade125_hold.log
+
+# Bad inputs of the speed grade's own checks
+# The release checks run on the speed grade's layout and reports, and two cases
+# of its own: a pin moved off release 1.0's place, and the freeze register loaded
+# without a write in the hold proof.
+GRADE_BAD := $(GRADE_CHECKS)/cases
+
+grade125-bad-inputs:
+	@mkdir -p $(GRADE_BAD)
+	$(MAKE) -k --no-print-directory bad-input-clock bad-input-current bad-input-topmetal2 bad-input-correlation \
+	  bad-input-margin bad-input-scan bad-input-reset bad-input-grade125 $(GRADE_CHECK_VARS) BAD=$(GRADE_BAD)
+
+bad-input-grade125: $(GRADE_HOLD_SBY)
+	@mkdir -p $(GRADE_BAD)
+	$(CHECK_ODB_PYTHON) tests/cases/checks/move_pin.py $(GRADE_PLACE_DB) $(GRADE_BAD)/moved_pin.odb "hwdata[7]" 4.8
+	$(EXPECT_FAILURE) --name "floorplan with a pin moved off release 1.0's place" --says "FAIL every signal pin as in" \
+	  --log $(GRADE_BAD)/moved_pin.log -- \
+	  env THREADS=$(CHECK_THREADS) openroad -no_init -threads $(CHECK_THREADS) -exit -python flow/scripts/floorplan_check.py \
+	  --db $(GRADE_BAD)/moved_pin.odb --floorplan $(GRADE_FLOW)/2_1_floorplan.odb --setup flow/coypu_hcu_125/setup.tcl \
+	  --reference $(FLOORPLAN_DB)
+	grep -qF "end else if (write_select[REGISTER_CTRL]) begin" $(GRADE_SRC)/rtl/hcu_regs.sv
+	sed '/hist_freeze <= 1.b0;/,/hist_freeze <= register_write_data\[2\];/s/end else if (write_select\[REGISTER_CTRL\])/end else if (register_index == REGISTER_CTRL)/' \
+	  $(GRADE_SRC)/rtl/hcu_regs.sv > $(GRADE_BAD)/hcu_regs.sv
+	grep -qF "end else if (register_index == REGISTER_CTRL) begin" $(GRADE_BAD)/hcu_regs.sv
+	sed 's#^$(GRADE_SRC)/rtl/hcu_regs.sv$$#$(GRADE_BAD)/hcu_regs.sv#' $(GRADE_HOLD_SBY) > $(GRADE_BAD)/grade125_hold.sby
+	grep -qF "$(GRADE_BAD)/hcu_regs.sv" $(GRADE_BAD)/grade125_hold.sby
+	$(EXPECT_FAILURE) --name "speed grade hold with the freeze bit loaded without a write" --says "FAIL hist_freeze" \
+	  --log $(GRADE_BAD)/grade125_hold.log -- \
+	  $(PYTHON) flow/checks/eco1_hold.py --sby $(GRADE_BAD)/grade125_hold.sby --out $(GRADE_BAD)/hold
+
+# Proofs of the speed grade's pipeline changes on its patched copy
+# The copy must exist, but its date is not compared, so that a mutant planted in
+# it is proved as it stands.
+.PHONY: check-grade125-proofs
+check-grade125-proofs: | $(GRADE_DESIGN)
+	@mkdir -p $(GRADE_CHECKS)/logs
+	$(PYTHON) flow/checks/grade125_proofs.py --sby flow/checks/grade125.sby --out $(GRADE_CHECKS)/proofs \
+	  | tee $(GRADE_CHECKS)/logs/grade125_proofs.log

@@ -342,3 +342,93 @@ The plan for the histogram freeze as a metal-only ECO (design plan, Release 1.3 
      - minor
      - ``make bad-input-eco3`` adds the freeze register to the list and shows both checks failing. A clocked flip-flop on no chain and not listed fails the scan check as before.
      - Own clock and scan checks and their bad inputs
+
+Speed grade, 125 MHz
+--------------------
+
+The plan for the speed grade (design plan, Speed grade, 125 MHz) was reviewed from the requirements, the speed grade's targets and the plan alone, after the first layouts (R51 to R53) and before the run from an empty build folder. The interface document was read only where the plan's claims about the function needed it. No RTL, script or report was read. The review found no fault in the budgets' arithmetic, the east-output budget, the strap clearance, the initialization copies, the interrupt level on the free clock or the ``DECIDE`` state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The plan kept release 1.0's wire values and stage margins without measuring either correlation target on the new layout, although the bridge's read mux, the class that escaped in R20, was the worst group at global route.
+     - serious
+     - The plan now gives both correlation figures and each stage's least margin and near-critical optimism on the speed grade's routed layout, with its own records.
+     - ``make grade125-own-checks`` (correlation and margin checks on the speed grade's layout)
+   * - G2
+     - "The highest threshold that the TOT reaches" gives segment 2 for thresholds 300, 200, 100 and a TOT of 250, where the interface gives segment 3.
+     - major
+     - The plan now gives the rule as the RTL has it: the third threshold if its 16-bit difference does not borrow, else the second, else the first, else the TOT itself.
+     - ``make check-grade125-proofs`` (task ``offset``: equal to release 1.3's form for every TOT and thresholds); bench runs ``settings`` and ``vectors``
+   * - G3
+     - The SRAM read budget at 8.0 ns (0.37 ns of wire) is smaller than the 0.6 ns of skew that the tree is allowed, so a late macro clock and an early capture register can use it all.
+     - major
+     - The plan gives the read path's slack from the run, and the tree keeps the SRAM clocks ahead of the register mean. No register is placed on a rule of its own.
+     - Sign-off's slack check and the own clock check (SRAM clock lead); R54 +0.159 ns at global route
+   * - G4
+     - The budget table left out the clock-gate enables, whose gate clock leads by 1.55 ns, the SRAM inputs and the histogram loop.
+     - major
+     - Rows added with their slack from R54.
+     - Sign-off's slack check
+   * - G5
+     - The plan did not show that the bank swap and ``STATUS.DONE`` wait for the extra stage of the product.
+     - major
+     - The plan now says that both follow the last write of channel 15 and that the queue counts a word from its read to its write.
+     - Bench runs ``rebuild`` and ``workload`` (centers checked after every swap)
+   * - G6
+     - The reason for leaving the read mux was only that an added stage costs a wait state. A copy of the address register beside the mux adds no cycle.
+     - major
+     - The decode is now registered with the copied address, which took the read mux's paths out of the worst group. No further copy is made.
+     - R54's global route and the sign-off's slack check
+   * - G7
+     - The plan did not say how the spare flip-flops are kept off the chains, which are stitched by placement.
+     - major
+     - The chains are stitched before the spares exist, and the scan and clock checks name the spares.
+     - Own scan and clock checks on the speed grade's layout
+   * - G8
+     - The wait states of a register read were not derived at 8.0 ns, and a window of three to four ``clk`` periods can move across an ``hclk`` edge.
+     - major
+     - Derived in the plan: the acknowledge rises 24 to 32 ns after the request, so it is first sampled at the third ``hclk`` edge in every phase.
+     - Not measured: the locked bench bounds the wait states without counting them
+   * - G9
+     - The crossing bound equals the ``clk`` period, so the old argument of one period to spare no longer holds.
+     - minor
+     - The plan now counts two ``clk`` edges, the bound and the skew: 7.4 ns left.
+     - Sign-off's exceptions and crossings checks
+   * - G10
+     - The hit-input budget left out the 5 % derate.
+     - minor
+     - Corrected (3.7 ns), and the 115 MHz figure beside it (4.4 ns).
+     - R54: +4.069 ns
+   * - G11
+     - The crossing channel would shrink to 247.28 um if the second center tables kept their places.
+     - minor
+     - None needed: the second center tables are placed from the moved coefficient tables, at x = 197.36 um, so the channel stays 250 um. The plan now gives the place.
+     - Floorplan stage report
+   * - G12
+     - The plan did not say where the 3.2 ns scan-port budget comes from.
+     - minor
+     - ``common.sdc`` derives it from the period, as the plan now says, and the configuration gives the same figure.
+     - Sign-off's port budgets (``sdc`` and ``slack``)
+   * - G13
+     - The rebuild's 352 extra cycles are 10 per channel, not one.
+     - minor
+     - The plan explains them, and the speed grade's interface document expects about 8,000 cycles.
+     - ``bench_rebuild_cycles`` goal
+   * - G14
+     - Cell count, IR drop, chain lengths, utilization with the spares and the pin comparison with release 1.3's abstract were not given.
+     - minor
+     - Given in the plan and the README's release 1.4 section from the signed-off run.
+     - The sign-off run's figures, the own checks and ``make grade125-compare-views``
+   * - G15
+     - "No change touches the lane pipeline" is too broad, since two changes are lane logic.
+     - minor
+     - Reworded: no lane stage is added or moved.
+     - ``bench_latency_cycles`` goal

@@ -632,3 +632,121 @@ Targets
    * - ``nets_rerouted``
      - at most 60
      - the 39 nets whose pins change (11 new nets, 11 tie nets of the used spares and 17 release 1.2 nets), and up to one released neighbour for two of them that the detailed router moves (release 1.1 saw 0.4 for each). Run R45 gave 44
+
+
+Speed grade, 125 MHz
+--------------------
+
+Release 1.4 is release 1.3's function at 125 MHz (8.0 ns) in the slow corner. It is a level of its own, ``coypu_hcu_125``, implemented from synthesis to GDS on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3. Every other target is release 1.0's. Its sources are release 1.3's patched copy with the speed grade's own patches in ``grade125/``, which make applies to a copy under ``build/grade125/src``. Release 1.0's RTL, stage scripts, settings and constraints stay as they are. The speed grade has its own settings (``flow/coypu_hcu_125/setup.tcl``, which reads release 1.0's and sets what differs), floorplan, placement, repair after the tree, global route and ``func`` constraints (``constraints/func_125.sdc``, release 1.0's with the 8.0 ns period). Every other stage runs release 1.0's script with the speed grade's settings in place of release 1.0's (``flow/coypu_hcu_125/stage.tcl``). The ``shift`` constraints and ``common.sdc`` serve unchanged. ``common.sdc`` derives the scan ports' functional budget from the clock's period, so they get 3.2 ns.
+
+Budgets at 125 MHz
+~~~~~~~~~~~~~~~~~~
+
+At 115 MHz the worst setup slack of releases 1.0 to 1.3 is +0.33 to +0.40 ns, so the shorter period takes 0.695 ns from every stage that had less to spare. The budgets of the Timing budgets section become these. Slack figures are the global-route estimate of run R54 at the slow corner, after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 125 MHz
+     - At 115 MHz
+     - R54, global route
+   * - logic in one core stage
+     - (8.0 - 0.26 - 0.5 - 0.34) / 1.05 - 0.1 = 6.47 ns
+     - 7.1 ns
+     - -0.073 ns (the divider's quotient into the bin-center product)
+   * - SRAM read to flip-flop
+     - 8.0 - 0.26 - 6.70 x 1.05 - 0.34 = 0.37 ns of wire, plus the SRAM clock's lead over the capturing register
+     - 1.06 ns
+     - +0.159 ns (histogram read data of lane 1)
+   * - SRAM address and write inputs
+     - the core stage's 6.47 ns less the SRAM clock's lead (0.1 ns) and the macro's setup
+     - as 115 MHz less 0.695 ns
+     - +0.410 ns (the coefficient table's address in lane 1)
+   * - histogram loop
+     - one cycle from the registered read data through the compare, the forwarding mux and the increment to port B
+     - one cycle
+     - +0.302 ns
+   * - clock gate enables
+     - (8.0 - 0.26 - 1.55 - 0.5) / 1.05 = 5.4 ns less the gate's setup, since a gate's clock arrives about 1.55 ns before its registers' clock
+     - 6.1 ns
+     - +1.784 ns (the rebuild engine's gate), +2.121 ns (the register file's)
+   * - outputs
+     - 8.0 - 0.26 - 3.9 - 2.7 x 1.05 = 1.00 ns for clock-to-output and the route
+     - 1.70 ns
+     - +0.828 ns
+   * - hit inputs
+     - (8.0 - 3.5 - 0.26 - 0.34) / 1.05 = 3.7 ns from the mean clock arrival for the port buffer and the wire
+     - 4.4 ns
+     - +4.069 ns
+   * - scan ports (func)
+     - 40 % of 8.0 ns = 3.2 ns for the seven ``clk`` chains, 8.0 ns for the ``hclk`` chain
+     - 3.478 ns
+     - +0.249 ns (chain 3 ends on an output register at the east edge)
+   * - crossings
+     - 8.0 ns, ignoring clock latency
+     - 8.0 ns
+     -
+
+The east outputs lose the whole 0.695 ns, because their budget counts from the clock pin. With the register's clock-to-output of about 0.5 ns and its port buffer at the pin, 1.00 ns leaves about 0.3 ns for the wire, so the placement stage still pulls every output register and its buffer to the east edge. The limit allows 2.7 ns of insertion, and each nanosecond less gives the outputs 1.05 ns back. After extraction the tree's insertion is near 2.2 ns, as in release 1.0, which leaves the outputs about 0.5 ns more.
+
+A held field that crosses into ``clk`` is sampled two ``clk`` edges after the synchronized request rises, so it has 2 x 8.0 = 16 ns to settle. The 8.0 ns bound and up to 0.6 ns of skew that ``-ignore_clock_latency`` does not see leave 7.4 ns, well over the sampling register's setup.
+
+The hit-to-output latency stays 10 cycles (edge 0 to edge 10), against at most 12, because no lane stage is added or moved. The two multiplies and the bank mux keep the stages of the Lane pipeline section.
+
+A register read keeps five wait states. The request reaches the core's synchronizer after the second ``hclk`` edge of the transfer, and the acknowledge rises three to four ``clk`` periods later (24 to 32 ns at 8.0 ns, 26 to 35 ns at 8.695 ns), so in every phase it is first sampled at the third ``hclk`` edge and seen at the fourth. No change below adds a ``clk`` cycle to that path. This is derived from the RTL's stages and was not measured, since the bench bounds the wait states without counting them.
+
+Changes
+~~~~~~~
+
+Run R51 synthesized release 1.3's patched RTL at 8.0 ns and took it through placement with release 1.0's floorplan and settings. Placement ended at -1.235 ns (TNS -19.8 ns) on ideal clocks. Each change below moves one group of the paths that R51 read, or that the speed grade's first layouts (R52, R53) read after the tree and at global route. Each is in ``grade125/rtl.patch`` unless it names a script. None changes a port, a register's cycle behavior or a latency that the interface document gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Paths it moves
+     - Budget and cost
+   * - Each lane gets its own copy of the initialization counter (``hcu_init``, instances ``u_lane0_init`` and ``u_lane1_init``), which counts in step with the rebuild engine's (``u_rebuild.u_init``). The engine's copy keeps the clock enable, the start condition and the core's ready flag.
+     - ``u_rebuild.init_active`` to the memory muxes of both lanes: 27 endpoints, -1.235 ns in R51, through chains of ``sg13g2_buf_1`` over both lane bands
+     - one lane's memory muxes, about 100 loads within its band. 22 more flip-flops. Each copy leaves reset as the engine's does, so hits are still accepted from edge 515
+   * - The bin-center product gets a stage. The seven partial products are added in two groups, below 2^34 and from 2^20 up, and registered. The next stage adds the two sums, shifts and clamps.
+     - ``u_center.partial*`` to ``u_rebuild.low_center`` and ``results``: 75 endpoints, -0.274 ns in R51
+     - three or four terms a stage in place of seven. A word's result comes a cycle later
+   * - The rebuild engine decides between uniform centers and the reciprocal in a state of its own (``DECIDE``). ``SETUP`` registers the choice, and ``DECIDE`` starts the divider a cycle later.
+     - ``u_regs.min_count`` through the 22-bit compare to the divider's start and its 38 quotient enables (about 1,600 um in run R27)
+     - one cycle for each channel, 32 for both lanes
+   * - The hit's segment and TOT offset come from three subtractions side by side. The third threshold is taken if its subtraction does not borrow (bit 15 of the 16-bit difference), else the second, else the first, and the offset is that difference, or the TOT itself when no threshold is reached.
+     - ``u_lane*.in_data`` through the three compares, the threshold mux and the subtraction to ``read_offset``: -0.123 ns in R51, -0.37 ns after the tree in R52
+     - one carry chain in place of a compare followed by a subtraction. The priority is release 1.3's, whatever the order of the thresholds, and a proof shows both forms equal (Verification)
+   * - The interrupt level is clocked by the free clock, so the register file's clock gate opens only for a write, the end of a rebuild, a timeout or a reset, as in release 1.0.
+     - the release 1.1 term of the gate's enable, from the bridge's decode through the level's logic to ``u_regs.u_clock_gate``: -1.958 ns after the tree in R52
+     - the enable loses its longest term. The level loads the same value on the same edge as before, since the gate opened whenever it changed
+   * - The bridge registers its decode of the access (table or register) with the copied address, at the request's rise.
+     - ``u_bridge.access_address`` and ``access_write`` through the decode to the sequencer, the acknowledge and the read data: -1.17 ns at global route in R52
+     - none: the decode's inputs change only at that edge, so the register holds the same value that the decode would give
+   * - The repair after the tree and at global route removes every chain of more than four repair buffers in a row, each driving only the next (``flow/coypu_hcu_125/repair.tcl``).
+     - in R52 the repair after the tree strung 50 and 34 ``rebuffer`` cells in a row on the bridge's decode (about 6 ns of buffers), which global route and the ECO could not take back. In R53 it strung nine such chains on other nets
+     - the chains lie on side branches, and removing them left the worst slack as it was (R54: nine chains, 157 buffers after the tree)
+   * - The placement stage pulls only the output registers and the port buffers to their pins (``flow/coypu_hcu_125/place.tcl``).
+     - the hit input registers' paths into the first stage, which release 1.0's pull lengthens by about a millimetre of wire (run R22)
+     - the port paths into the input registers have over 2 ns to spare at 125 MHz
+   * - No macro edge lies under a TopMetal1 strap or within 2 um of one (``flow/coypu_hcu_125/floorplan.tcl``).
+     - the four VSS vias between Metal5 and TopMetal1 that release 1.0 leaves out (PDN-0110) on the coefficient tables' west edge
+     - the coefficient tables stand 2.72 um west of the east core edge
+
+The bridge's register read mux is not pipelined. A pipeline stage there would add a ``clk`` cycle to every register read and a sixth wait state in some phases. With the decode registered and the buffer chains removed, its paths are no longer among the worst at global route (R54).
+
+The rebuild took 7,990 cycles in the bench's workload, against 7,638 for release 1.3 (bench at 8.695 ns) and at most 16,000 allowed. The 352 more are 32 for ``DECIDE`` and 320 from the product's stage, 10 for each of the 32 channels of the two lanes. Pass 2 keeps at most four words between a read and its write, and a word's result now comes a cycle later, so the queue fills and the engine waits a little more on each channel. The swap of the banks and ``STATUS.DONE`` follow the last write of channel 15 as before, and the queue's count of words in flight runs from a read to its write, so the added stage does not change what can be in flight. The interface document of the speed grade expects about 8,000 cycles.
+
+Floorplan and grid
+~~~~~~~~~~~~~~~~~~
+
+The speed grade's floorplan reads release 1.0's floorplan database and copies its die, core and every signal and clock pin shape for shape, so that the pins are where release 1.3's abstract has them. The macros are arranged as in release 1.0 by the same rules, then each one moves along its row until neither of its vertical edges lies under a TopMetal1 strap or within ``grid(top_clearance)`` (2 um) of one. The straps are read from release 1.0's floorplan and stay where they are, since they are the block's supply pins. The core grid's Metal5 straps stop at a macro, so a TopMetal1 strap that crosses a macro's edge meets them on a sliver too narrow for a via. In release 1.0 the strap from x = 866.40 to 869.68 um crossed the coefficient tables' west edge at 866.72 um and left four VSS vias out. In the speed grade the tables stand at x = 864.00 um, the second center tables keep the 250 um crossing channel west of them (x = 197.36 um), and the floorplan stage gives no PDN-0110 warning. The outer rows are already clear and keep release 1.0's places.
+
+On the speed grade's netlist the floorplan holds 351,536 um2 of cells, so the utilization at the floorplan is 52.4 % of release 1.0's core (R52). The spare groups add 8,410 um2.
+
+Clock tree, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built by release 1.0's script with its settings: the trunk from the southwest corner, the taps on either side of the center line, the gates beside the taps and the SRAM clocks 0.1 ns ahead of the register mean. The scan stage stitches the eight chains by placement as in release 1.0, before any spare exists, so every register of the function is on a chain (3,292 flip-flops, 456 or 457 on each ``clk`` chain). Release 1.2's spare groups are created after that, between setup repair and detailed placement (``flow/coypu_hcu_125/spares.tcl``): 45 groups of the same 16 cells, every row point within 148.5 um of one, inputs tied low and outputs open. The spare gates and their tie nets are marked do-not-touch, and the spare flip-flops are not, since the clock tree builder stops on a do-not-touch flip-flop. The project's scan and clock checks name the spare flip-flops (``spare_g*_flop_*``), so none may be on a chain or on the tree.

@@ -114,6 +114,36 @@ The release 1.3 testbench is release 1.1's with the patch ``eco/eco3/bench.patch
 
 Thirteen mutants of the changed logic (``tests/cases/eco3/``) are listed as faults of the release 1.3 sign-off configuration, and the sign-off of run R47 found every one caught by the bench: the freeze ignored in either lane, taken when the word is read, taken one stage early, taken from the write data a cycle early, also blocking the halving, still setting a full flag, stopping only the memory write, without reset, written from bit 1, read back in bit 3, written by any control register write, and revision 1. The one taken one stage early changes only the hit at *F* + 1, so it is caught only because the bench holds that hit to the new value. The bench leaves these untested: a free hit that resolves to the old value (every one resolved to the new value), a freeze write while ``hclk`` is shifted against its nominal phase (the bench takes *H* as the address phase plus two nominal periods), and free hits combined with the histogram reads that the bench tracks during traffic.
 
+Release 1.4
+-----------
+
+The speed grade is judged by release 1.3's bench unchanged, on its own patched copy under ``build/grade125/src``. Every run of its design description adds ``+period_ns=8.0``, so the bench drives ``clk`` at 125 MHz, and the speed grade has no bench patch of its own. The twelve runs of release 1.3 pass on the RTL, and sign-off runs them on the final netlist too.
+
+Mutants of every changed piece of RTL are faults of the speed grade's configuration (``tests/cases/grade125/``). Thirteen are caught by the bench: a lane's initialization counter ending one word early, running one cycle late, or raising its done flag a cycle early or never, the low group of the product dropping a partial product, the high group shifted by 21, the bin half taken a stage early, ``DECIDE`` not waiting for the divider, ``SETUP`` skipping ``DECIDE``, segment 2 tried before segment 3, the third threshold taken from the wrong bit of its difference, the interrupt level on the gated clock again without its enable term, and the registered decode taking a staged coefficient write for a table access. Two change nothing that the bench can see at the ports, so the speed grade's pipeline proofs catch them instead: the product's first valid left out of the reset (a stray valid after a reset in pass 2 writes a result slot that is always written again before it is read), and the divider started for a uniform channel too (its quotient is then unused). A third mutant, lane 1 taking its initialization address from lane 0's counter, is equivalent, since both counters hold the same state in every cycle, and is not kept as a fault.
+
+``make check-grade125-proofs`` runs four SBY tasks on the patched RTL with ``abc pdr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Module
+     - Property
+   * - ``offset``
+     - ``hcu_lane``
+     - the segment and offset equal release 1.3's compare-then-subtract form for every TOT and thresholds, in any order
+   * - ``divider``
+     - ``hcu_rebuild``
+     - the divider starts only for a channel that is not uniform
+   * - ``center``
+     - ``hcu_center``
+     - both valids of the product are low while the core reset is asserted
+   * - ``decode``
+     - ``hcu_bridge``
+     - after the first transfer, the registered decode equals the decode of the copied address and direction
+
+The memories are free inputs in the ``offset`` task. The register-file hold proof runs on the speed grade's copy too (``make check-grade125-hold``), and with the interrupt level on the free clock it shows that no other register of the file needs the clock in a cycle without a write, the end of a rebuild, a timeout or a reset. ``make bad-input-grade125`` shows the floorplan check failing on a pin moved by 4.8 um and the hold proof failing on the freeze bit loaded without a write.
+
 Own checks
 ----------
 

@@ -49,8 +49,18 @@ def read_paths(path):
 
 
 def read_setting(path, name):
-    match = re.search(r"^set\s+" + re.escape(name) + r"\s+(\S+)\s*$", open(path).read(), re.M)
-    return float(match.group(1)) if match else None
+    """The last value that the file, or a file that it sources first, gives the setting."""
+    value = None
+    for line in open(path).read().splitlines():
+        sourced = re.match(r"^source\s+(\S+)\s*$", line)
+        if sourced:
+            sourced_value = read_setting(sourced.group(1), name)
+            value = value if sourced_value is None else sourced_value
+            continue
+        match = re.match(r"^set\s+" + re.escape(name) + r"\s+(\S+)\s*$", line)
+        if match:
+            value = float(match.group(1))
+    return value
 
 
 def hops(points):

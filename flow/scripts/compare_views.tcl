@@ -2,7 +2,7 @@
 
 set step $::env(COMPARE_STEP)
 set view_dir [expr { [info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views" }]
-set compare_dir $view_dir/compare
+set compare_dir [expr { [info exists ::env(COMPARE_DIR)] ? $::env(COMPARE_DIR) : "$view_dir/compare" }]
 set corners {slow typical fast}
 file mkdir $compare_dir
 

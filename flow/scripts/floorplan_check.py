@@ -17,6 +17,9 @@ ASPECT_TOLERANCE = 0.01
 MARGIN = 20.0
 CHANNEL = (20.0, 30.0)
 MIN_FREE_EDGE = 100.0
+# On a kept outline a coefficient table may stand this far from the east core
+# edge, so that its west edge clears a TopMetal1 supply strap.
+EAST_GAP_KEPT_OUTLINE = 10.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 TOP_LAYER = "TopMetal1"
 CHIP_LAYERS = ("TopMetal2", "TopVia2")
@@ -64,8 +67,14 @@ def read_settings(path):
         text = open(path).read()
     except OSError as error:
         stop(f"cannot read {path}: {error}")
-    for name, value in re.findall(r"^set\s+(\S+)\s+(.+?)\s*$", text, re.M):
-        settings[name] = value.strip("{}")
+    for line in text.splitlines():
+        sourced = re.match(r"^source\s+(\S+)\s*$", line)
+        if sourced:
+            settings.update(read_settings(sourced.group(1)))
+            continue
+        match = re.match(r"^set\s+(\S+)\s+(.+?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -111,6 +120,7 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--setup", required=True)
+    parser.add_argument("--reference", help="a floorplan whose outline and pins the design must keep")
     args = parser.parse_args()
 
     # Read the databases and the flow's settings
@@ -148,9 +158,31 @@ def main():
     if cell_area == 0 or macro_area == 0:
         stop(f"{args.floorplan} has no cells or no macros")
     utilization = (cell_area + macro_area) / area(floorplan_core)
-    report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"utilization at the floorplan {100 * utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-           f"target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f})")
+    if args.reference:
+        reference = read_block(args.reference)
+        rdbu = reference.getDbUnitsPerMicron()
+        report(box(reference.getDieArea(), rdbu) == die and box(reference.getCoreArea(), rdbu) == core,
+               f"die and core equal to {args.reference}")
+        print(f"floorplan check: utilization at the floorplan {100 * utilization:.2f}% (cells {cell_area:.0f} um2, "
+              f"macros {macro_area:.0f} um2, not held to a target on a kept outline)")
+        pin_misses = []
+        for reference_bterm in reference.getBTerms():
+            if reference_bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            name = reference_bterm.getName()
+            bterm = block.findBTerm(name)
+            expected = sorted((shape.getTechLayer().getName(), box(shape, rdbu))
+                              for pin in reference_bterm.getBPins() for shape in pin.getBoxes())
+            found = [] if bterm is None else sorted((shape.getTechLayer().getName(), box(shape, dbu))
+                                                    for pin in bterm.getBPins() for shape in pin.getBoxes())
+            if found != expected:
+                pin_misses.append(name)
+        report(not pin_misses, f"every signal pin as in {args.reference}"
+               + (f": {len(pin_misses)} differ, such as {', '.join(pin_misses[:4])}" if pin_misses else ""))
+    else:
+        report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+               f"utilization at the floorplan {100 * utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+               f"target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f})")
     placed_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()) / dbu / dbu
     print(f"floorplan check: utilization as placed {100 * placed_area / area(core):.2f}% (not held to a target)")
 
@@ -214,7 +246,9 @@ def main():
         facing = "south" if lane == 0 else "north"
         orientation = "R0" if lane == 0 else "MX"
         back = center - outline[3] if lane == 0 else outline[1] - center
-        report(abs(outline[2] - core[2]) < 0.01, f"{inst.getName()} at the east core edge")
+        east_gap = core[2] - outline[2]
+        east_limit = EAST_GAP_KEPT_OUTLINE if args.reference else 0.01
+        report(0 <= east_gap < east_limit, f"{inst.getName()} at the east core edge ({east_gap:.2f} um off)")
         report(0 <= back <= 5.0, f"{inst.getName()} back on the center line ({back:.2f} um off)")
         report(inst.getOrient() == orientation and pin_side(inst, dbu) == facing,
                f"{inst.getName()} {inst.getOrient()} with pins facing {pin_side(inst, dbu)} (planned {orientation}, {facing})")
