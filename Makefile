@@ -216,8 +216,8 @@ report-paths:
 # if any did. RECORD=--record renews runs/signoff.csv from the runs' figures.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 RECORD ?=
-SIGNOFF_LEVELS := release10-signoff eco1-signoff eco2-signoff eco3-signoff grade125-signoff own-checks-bad-inputs \
-  grade125-bad-inputs
+SIGNOFF_LEVELS := release10-signoff eco1-signoff eco2-signoff eco3-signoff grade125-signoff grade125-compare-release13 \
+  own-checks-bad-inputs grade125-bad-inputs
 
 .PHONY: release10-signoff
 
@@ -1195,15 +1195,23 @@ $(GRADE_VIEWS)/coypu_hcu.gds: $(GRADE_STAMPS)/views.stamp $(GRADE_VIEWS)/coypu_h
 	cp $(GRADE_CHAINS) $(GRADE_VIEWS)/coypu_hcu.scan_chains.txt
 	cp $(GRADE_FINAL_GDS) $@
 
-# Views against the speed grade's own timing and layout, and its pins against release 1.3's abstract
-# The pin comparison stops the target when a pin differs, since the speed grade
-# must drop into release 1.3's place in the chip.
+# Views against the speed grade's own timing and layout
 grade125-compare-views:
 	$(MAKE) --no-print-directory compare-views VIEWS=$(GRADE_VIEWS) FLOW=$(GRADE_FLOW) SDC=$(GRADE_SDC)
+
+# The speed grade's pins against release 1.3's abstract
+# The target stops when a pin differs, since the speed grade must drop into
+# release 1.3's place in the chip. It builds release 1.3's views if they are missing.
+.PHONY: grade125-compare-release13
+grade125-compare-release13: $(ECO3_VIEWS)/coypu_hcu.gds $(GRADE_VIEWS)/coypu_hcu.gds
 	@mkdir -p $(GRADE_VIEWS)/compare_release13
 	COMPARE_STEP=pins COMPARE_DIR=$(GRADE_VIEWS)/compare_release13 VIEW_DIR=$(ECO3_VIEWS) FLOW_DIR=$(GRADE_FLOW) \
 	  $(CHECK_OPENROAD) flow/scripts/compare_views.tcl | tee $(GRADE_VIEWS)/compare_release13/pins.log
 	grep -q "block terminals, 0 differ, same size" $(GRADE_VIEWS)/compare_release13/pins.log
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) flow/scripts/lib_compare.py --old $(ECO3_VIEWS)/coypu_hcu_$$corner.lib --new $(GRADE_VIEWS)/coypu_hcu_$$corner.lib \
+	    --report $(GRADE_VIEWS)/compare_release13/liberty_$$corner.rpt || exit 1 ; \
+	done
 
 # Sign-off of the speed grade, its views, then the own checks on its layout
 grade125-signoff: $(GRADE_FINAL_GDS) $(GRADE_VIEWS)/coypu_hcu.v $(GRADE_DESIGN) $(GRADE_NETLIST)
