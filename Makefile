@@ -1185,8 +1185,14 @@ $(GRADE_VIEWS)/coypu_hcu.v: $(GRADE_FINAL_GDS)
 	@mkdir -p $(GRADE_VIEWS)
 	VIEW_CORNER=slow VIEW_ABSTRACT=1 $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_abstract.log
 
+# The views name each mode's constraints after the file that they come from, so
+# the speed grade's func constraints are read from a copy named func.sdc.
 $(GRADE_VIEWS)/coypu_hcu.gds: $(GRADE_STAMPS)/views.stamp $(GRADE_VIEWS)/coypu_hcu.v
-	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_func.log
+	@mkdir -p $(GRADE)/constraints
+	cp $(GRADE_SDC) $(GRADE)/constraints/func.sdc
+	cp constraints/common.sdc $(GRADE)/constraints/common.sdc
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(subst SDC=$(GRADE_SDC),SDC=$(GRADE)/constraints/func.sdc,$(GRADE_VIEW_RUN)) \
+	  | tee $(GRADE_LOGS)/views_func.log
 	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(subst SDC=$(GRADE_SDC),SDC=constraints/shift.sdc,$(GRADE_VIEW_RUN)) \
 	  | tee $(GRADE_LOGS)/views_shift.log
 	VIEW_CORNER=slow $(GRADE_VIEW_RUN) | tee $(GRADE_LOGS)/views_slow.log
@@ -1232,11 +1238,11 @@ GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) FLOW=$(GRADE_FLOW) SDC=$(GRADE_SDC) PL
   SCAN_CHAINS=$(GRADE_CHAINS) SCAN_SPARES='$(GRADE_SPARES)' CLOCK_SPARES='$(GRADE_SPARES)' RESET_DESIGN=$(GRADE_DESIGN) \
   MARGIN_SETUP=flow/coypu_hcu_125/setup.tcl MARGIN_RECORD=runs/grade125_setup_margin.rst \
   CORRELATION_RECORD=runs/grade125_correlation.rst MARGINS_FROM="$(GRADE_MARGINS_FROM)"
-GRADE_MARGINS_FROM := release 1.0's margins, derived on run R24's routed layout before the ECO
+GRADE_MARGINS_FROM := run R55's routed layout before the ECO (the layout of run R54)
 
 grade125-own-checks:
 	@mkdir -p $(GRADE_CHECKS)/logs
-	status=0 ; $(MAKE) --no-print-directory grade125-floorplan-check CHECK_DB=$(GRADE_FINAL_DB) || status=1 ; \
+	status=0 ; $(MAKE) --no-print-directory grade125-floorplan-check CHECK_DB=$(GRADE_PLACE_DB) || status=1 ; \
 	$(MAKE) --no-print-directory check-grade125-hold || status=1 ; \
 	$(MAKE) --no-print-directory check-grade125-proofs || status=1 ; \
 	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-correlation check-margin check-scan \

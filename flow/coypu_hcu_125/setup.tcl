@@ -46,3 +46,13 @@ set spare(tie_loads) 7
 # next, is removed after each setup repair. In run R52 the repair after the
 # tree strung 50 and 34 of them on the bridge's decode and left them there.
 set repair(chain_limit) 4
+
+# Setup margins
+# Each covers the largest optimism of the stage's near-critical endpoints on run
+# R55's routed layout before the ECO, with 0.05 ns more, rounded up to 0.05 ns:
+# placement 0.233, after the tree 0.525 and at global route 0.360 ns (design
+# plan, Speed grade, 125 MHz). The extra 0.05 ns is there because a larger
+# margin makes repair move the near-critical endpoints whose optimism set it.
+set place(setup_margin) 0.3
+set repair(setup_margin) 0.6
+set route(setup_margin) 0.45
