@@ -1272,7 +1272,7 @@ grade125-report-paths:
 grade125-picture: $(GRADE)/layout.png
 
 $(GRADE)/layout.png: $(GRADE_FINAL_DB) flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(GRADE_FINAL_DB) PICTURE=$@ $(GRADE_OPENROAD) flow/lib/picture.tcl \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(GRADE_FINAL_DB) PICTURE=$@ PICTURE_WIDTH=1000 $(GRADE_OPENROAD) flow/lib/picture.tcl \
 	  | tee $(GRADE_LOGS)/picture.log
 	@test -s $@
 
@@ -1294,15 +1294,15 @@ check-grade125-hold: $(GRADE_HOLD_SBY)
 	  | tee $(GRADE_CHECKS)/logs/grade125_hold.log
 
 # Bad inputs of the speed grade's own checks
-# The release checks run on the speed grade's layout and reports, and two cases
-# of its own: a pin moved off release 1.0's place, and the freeze register loaded
-# without a write in the hold proof.
+# The checks that the speed grade shares with release 1.0 are shown failing by
+# make own-checks-bad-inputs on release 1.0's data. Their targets build release
+# 1.0's databases, so they are not run again here with the speed grade's folder,
+# which would aim release 1.0's stage rules at the speed grade's databases. The
+# speed grade's own cases: a pin moved off release 1.0's place, and the freeze
+# register loaded without a write in the hold proof.
 GRADE_BAD := $(GRADE_CHECKS)/cases
 
-grade125-bad-inputs:
-	@mkdir -p $(GRADE_BAD)
-	$(MAKE) -k --no-print-directory bad-input-clock bad-input-current bad-input-topmetal2 bad-input-correlation \
-	  bad-input-margin bad-input-scan bad-input-reset bad-input-grade125 $(GRADE_CHECK_VARS) BAD=$(GRADE_BAD)
+grade125-bad-inputs: bad-input-grade125
 
 bad-input-grade125: $(GRADE_HOLD_SBY)
 	@mkdir -p $(GRADE_BAD)

@@ -226,6 +226,13 @@ Release 1.3 is such a fix, written so that the next one can reuse it. ``flow/coy
 - A gate whose output a spare takes over keeps its inputs, so each of its input nets keeps that load. Mind the fanout limit of 8 on those nets and take the signal one buffer earlier where a net is full.
 - The detailed router also moves a few released neighbours (four nets and one clock leaf in release 1.3), which the frozen check counts in ``nets_rerouted``.
 
+A second level of the same block
+--------------------------------
+
+The 125 MHz speed grade (``coypu_hcu_125``) is built by the same flow into ``build/grade125``, next to release 1.0, with none of release 1.0's files changed. Its folder ``flow/coypu_hcu_125`` holds ``setup.tcl``, which sources release 1.0's settings and then sets what differs, and the scripts of the stages whose structure differs: the floorplan (outline, pins and supply straps read from release 1.0's floorplan database), placement (output-only pull, spare groups), the repair after the tree and global route (both with ``repair.tcl``, which removes chains of repair buffers). Every other stage runs release 1.0's script through ``stage.tcl``, which reads the script named by ``GRADE_STAGE`` and runs it with ``source flow/coypu_hcu_125/setup.tcl`` in place of the released settings. The speed grade's stamps hold the released script as well as its own settings, so a change to either reruns the stage. The targets are ``make grade125`` (to the final GDS), ``grade125-synth`` to ``grade125-route`` for single stages, and ``grade125-signoff``, which runs the sign-off, the views, their comparison and the own checks.
+
+``repair_timing`` sometimes strings dozens of ``rebuffer`` cells in a row on a side branch of a net, each driving only the next, and then leaves them. ``grade_remove_buffer_chains`` removes every such chain longer than ``repair(chain_limit)`` after each setup repair and names the buffers to ``remove_buffers``, since that command strips every buffer of the design when it gets no name. Removing a chain joins its end loads to its driver, which can take that net over the fanout limit until the next repair (run R54).
+
 Known gaps
 ----------
 

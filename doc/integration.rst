@@ -397,3 +397,60 @@ The layer comparison of ``make eco3-masks`` gives the masks that change against 
      - 83 um2
 
 Every other layer of the GDS, the pin, text and marker layers, TopVia1 and TopMetal1 included, is the same. A mask order for release 1.3 therefore takes Metal1 to Metal5 and Via1 to Via4, and the wafers must be held before Metal1. The report in ``build/eco3/checks/masks.rpt`` of each run gives the figures of that run's layout, and sign-off's frozen check judges the base layers. The density of the changed layers is not checked.
+
+Release 1.4, the 125 MHz speed grade
+------------------------------------
+
+Release 1.4 is release 1.3's function at 125 MHz, laid out anew on release 1.0's outline (see the design plan, Speed grade, 125 MHz). Die, pins, pin order, layers and supply straps are release 1.0's, so it takes the place of releases 1.0 to 1.3 in the chip, and the floorplan, pin and layer notes above apply unchanged. Every cell is placed anew, so the clock tree, the port timing, the scan chains and the spare cells differ, and release 1.3's Liberty models, SPEF, netlist and scan patterns do not apply. ``make grade125-signoff`` writes the speed grade's views into ``build/grade125/views/``, with the same files as release 1.0's: GDS, LEF, netlist, SPEF and Liberty per corner, the chain list, and ``coypu_hcu.func.sdc`` and ``coypu_hcu.shift.sdc``.
+
+The registers, their reset values and ``ID`` are release 1.3's, so software cannot tell the speed grade from release 1.3 by reading ``ID``. A register read still takes five wait states and a write six (derived in the design plan, not measured). A rebuild of both lanes at 75 % load takes about 8,000 cycles (7,990 in the bench), against 7,638 for release 1.3, and takes 64 us at 125 MHz.
+
+The pin comparison against release 1.3's abstract (run R56, ``make grade125-compare-release13``'s commands on R47's release 1.3 views) found 295 LEF pins and 295 block terminals, none differing, and the same size. The supply grid has the four VSS vias between Metal5 and TopMetal1 at the coefficient tables' west edge that releases 1.0 to 1.3 lack, since the tables stand 2.72 um further west.
+
+.. list-table:: What differs for the chip, release 1.4 against release 1.3 (views of runs R56 and R47, worst over each group, slow corner unless named)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``clk`` period
+     - 8.695 ns
+     - 8.0 ns
+   * - ``clk`` clock tree path, Liberty (slow, typical, fast), max
+     - 2.097 to 2.149, 1.392 to 1.444, 1.004 to 1.027 ns
+     - 1.946 to 1.948, 1.265 to 1.309, 0.897 to 0.933 ns
+   * - ``clk`` clock tree path, Liberty (slow, typical, fast), min
+     - 1.627 to 1.675, 1.066 to 1.101, 0.725 to 0.770 ns
+     - 1.582 to 1.629, 1.026 to 1.062, 0.699 to 0.741 ns
+   * - ``clk`` insertion and skew over every register and macro pin (own clock check, slow)
+     - 2.150 ns latest, 0.391 ns (release 1.0, R27)
+     - 2.001 ns latest, 0.286 ns
+   * - hit inputs, setup constraint, latest (slow, typical, fast)
+     - 0.131, -0.015, -0.093 ns
+     - 0.003, -0.070, -0.115 ns
+   * - hit inputs, hold constraint, latest (slow, typical, fast)
+     - 1.183, 0.807, 0.604 ns
+     - 1.185, 0.799, 0.605 ns
+   * - hit inputs, pin capacitance (slow)
+     - 8.7 to 26.7 fF
+     - 4.4 to 13.5 fF
+   * - hit outputs, clock-to-output, latest (slow, typical, fast)
+     - 4.046, 2.588, 1.744 ns
+     - 3.859, 2.468, 1.662 ns
+   * - AHB inputs, setup constraint, latest (slow)
+     - 6.744 ns
+     - 6.185 ns
+   * - AHB outputs, clock-to-output, latest (slow)
+     - 4.650 ns
+     - 4.311 ns
+   * - scan chains
+     - 444 or 445 on each ``clk`` chain, 99 on ``hclk``
+     - 456 or 457 on each ``clk`` chain (3,193 in all), 99 on ``hclk``
+   * - power on the workload, typical
+     - 35.90 mW
+     - 38.85 mW
+   * - static IR drop
+     - 0.09 %
+     - 0.097 % (1.16 mV)
+
+The clock-to-output figures are the largest entries of the tables over the output load, as the Liberty models give them. The hit inputs' capacitance fell because the input registers are no longer pulled to the west pins, so each port drives only its buffer beside the pin. The hold constraints of the hit inputs are those of release 1.3 within 10 ps, so a chip that meets them for release 1.3 meets them for release 1.4. The outside budgets are release 1.0's (3.5 ns for the hit inputs, 3.9 ns for the outputs from the clock pin, 9 ns each way for the AHB ports), so the chip keeps the same share of each path, now in an 8.0 ns period. The power rises with the clock: 8.2 % more than release 1.3 on the same workload, whose clock is 8.7 % faster. The speed grade has its own 45 spare groups, placed by its flow, and a metal-only fix on it must take its spares from its own layout.

@@ -750,3 +750,32 @@ Clock tree, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock tree is built by release 1.0's script with its settings: the trunk from the southwest corner, the taps on either side of the center line, the gates beside the taps and the SRAM clocks 0.1 ns ahead of the register mean. The scan stage stitches the eight chains by placement as in release 1.0, before any spare exists, so every register of the function is on a chain (3,292 flip-flops, 456 or 457 on each ``clk`` chain). Release 1.2's spare groups are created after that, between setup repair and detailed placement (``flow/coypu_hcu_125/spares.tcl``): 45 groups of the same 16 cells, every row point within 148.5 um of one, inputs tied low and outputs open. The spare gates and their tie nets are marked do-not-touch, and the spare flip-flops are not, since the clock tree builder stops on a do-not-touch flip-flop. The project's scan and clock checks name the spare flip-flops (``spare_g*_flop_*``), so none may be on a chain or on the tree.
+
+Wire values and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade estimates wires with release 1.0's per-layer values (Wire parasitics), and both correlation targets are measured again on its own layout by the same checks, which write ``runs/grade125_correlation.rst`` and ``runs/grade125_setup_margin.rst``. On run R55's layout (that of run R54), the median net's resistance from the per-layer values was 1.000 of extraction and its capacitance 1.019, so the values stand.
+
+The stage margins are derived as in Timing closure, from the routed, filled layout before the ECO. On R55's layout no endpoint failed after extraction (worst +0.049 ns), so the least margin of every stage was none. The largest optimism of a stage's near-critical endpoints was 0.233 ns at placement (the bridge's read data), 0.525 ns after the tree and 0.360 ns at global route (both the coefficient table's address in lane 1, whose SRAM clock the estimate placed earlier than extraction did). Release 1.0's margins of 0.45 and 0.3 ns do not cover the last two. Each speed-grade margin is that largest optimism with 0.05 ns more, rounded up to 0.05 ns: 0.3 ns at placement, 0.6 ns after the tree and 0.45 ns at global route. The extra 0.05 ns is there because a larger margin makes repair move the near-critical endpoints whose optimism set it, so the next layout's optimism can shift by a few tens of picoseconds. The check judges the margins again on every later layout.
+
+.. list-table:: Stage margins of the speed grade (ns)
+   :header-rows: 1
+
+   * - Stage
+     - R55: least margin, largest near-critical optimism
+     - R56: least margin, largest near-critical optimism
+     - Flow margin
+   * - placement
+     - none needed, 0.233
+     - none needed, 0.252
+     - 0.3
+   * - clock tree, after repair
+     - none needed, 0.525
+     - none needed, 0.026
+     - 0.6
+   * - global route
+     - none needed, 0.360
+     - none needed, 0.009
+     - 0.45
+
+Run R56 was built with these margins from an empty build folder. Its routed layout before the ECO read +0.178 ns after extraction, with no failing endpoint, and every stage's largest near-critical optimism lay under its margin. The coefficient table's address path, which set R55's margins after the tree and at global route, is not among R56's most optimistic near-critical endpoints there, and the largest optimism of those stages fell to a few tens of picoseconds. On R56 the median net's resistance was again 1.000 of extraction and its capacitance 1.022.

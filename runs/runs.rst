@@ -358,3 +358,43 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 32,918 placed
+   * - R51
+     - release 1.3's RTL at 8.0 ns with release 1.0's floorplan and flow, through placement
+     - -1.235
+     - -19.81
+     -
+     -
+     -
+     - 24,344 synthesized
+   * - R52
+     - speed grade, first three RTL changes, make grade125 from an empty build folder; stopped in the ECO
+     - -1.146 after one ECO round
+     -
+     - +0.069 (ECO round 1)
+     - 0
+     - 0 router markers
+     -
+   * - R53
+     - speed grade with the threshold subtraction and the interrupt level on the free clock; stopped in detailed routing
+     - -1.100 at global route
+     -
+     -
+     - 0
+     -
+     -
+   * - R54
+     - speed grade with the registered bridge decode and the buffer-chain removal, make grade125 from an empty build folder
+     - +0.064 after the ECO
+     - 0
+     - +0.219 / +0.078
+     - 0
+     - 0 router markers
+     - 33,886 placed
+   * - R55
+     - release 1.4, make grade125-signoff RECORD=--record on R54's build folder: SIGNOFF PASS, 30 passed, faults 15 of 15; floorplan check and view comparison failed on two target errors, fixed in 2f62b2b; the margin check showed two margins under the largest near-critical optimism
+     - +0.064
+     - 0
+     - +0.219 / +0.078
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,886 placed

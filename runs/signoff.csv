@@ -15,6 +15,22 @@ coypu_hcu,setup_slack_ns,0.40226
 coypu_hcu,synth_cells,23589
 coypu_hcu,timed_endpoints,17963
 coypu_hcu,wire_length_um,2.08377e+06
+coypu_hcu_125,bench_lane_hits_per_cycle,1
+coypu_hcu_125,bench_latency_cycles,10
+coypu_hcu_125,bench_rebuild_cycles,7990
+coypu_hcu_125,cell_area_um2,522727
+coypu_hcu_125,core_area_um2,2.04689e+06
+coypu_hcu_125,die_area_um2,2.1733e+06
+coypu_hcu_125,excepted_endpoints,1550
+coypu_hcu_125,exceptions,17
+coypu_hcu_125,hold_slack_ns,0.078785
+coypu_hcu_125,max_delays_ns,8
+coypu_hcu_125,period_ns,8
+coypu_hcu_125,power_mw,38.8508
+coypu_hcu_125,setup_slack_ns,0.178111
+coypu_hcu_125,synth_cells,23804
+coypu_hcu_125,timed_endpoints,18445
+coypu_hcu_125,wire_length_um,1.89455e+06
 coypu_hcu_eco1,bench_lane_hits_per_cycle,1
 coypu_hcu_eco1,bench_latency_cycles,10
 coypu_hcu_eco1,bench_rebuild_cycles,7638

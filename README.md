@@ -1,10 +1,10 @@
 # Coypu-HCU
 
-Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module concentrator. It serves the two 16-channel front-end ASICs of a crystal-and-SiPM timing module with two lanes. Each lane takes one 40-bit hit per cycle, counts its fine TDC code in a histogram, corrects the hit time with a bin center rebuilt from that histogram and a quadratic walk term, and passes hits inside a programmed window to a 48-bit output stream. An AHB-Lite slave on the fabric clock gives access to the settings and tables. The block is built on IHP SG13G2 with eight SRAM macros, at 115 MHz in the slow corner.
+Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module concentrator. It serves the two 16-channel front-end ASICs of a crystal-and-SiPM timing module with two lanes. Each lane takes one 40-bit hit per cycle, counts its fine TDC code in a histogram, corrects the hit time with a bin center rebuilt from that histogram and a quadratic walk term, and passes hits inside a programmed window to a 48-bit output stream. An AHB-Lite slave on the fabric clock gives access to the settings and tables. The block is built on IHP SG13G2 with eight SRAM macros, at 115 MHz in the slow corner, and as a 125 MHz speed grade (release 1.4) on the same outline and pins.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2 and 1.3.** Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, releases 1.0, 1.1, 1.2, 1.3 and 1.4.** Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on the commit that built it (runs R57 to R60). Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -37,6 +37,17 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 | ECO 1.3: masks | metal and via masks only | Metal1 to Metal5 and Via1 to Via4 | 1.3, R47, `make eco3-masks` |
 | ECO 1.3: bench | 1 hit per cycle per lane, latency at most 12, rebuild under 16,000 cycles, freeze rule | 1.0, 10, 7,638 cycles; `freeze` run passed; 13 of 13 mutants caught | 1.3, R47, sign-off bench and faults |
 | static IR drop, power, release 1.3 | 3 % per rail | 0.09 %, 35.90 mW on the workload | 1.3, R47, dd9e8c3 |
+| core clock, release 1.4 | 8.0 ns at the slow corner | setup slack +0.178 ns (slow, func); hold slack +0.079 ns (fast, func), +2.898 ns setup and +0.079 ns hold in shift | 1.4, R56, 2f62b2b |
+| 1.4: fabric clock, ports | release 1.0's | met in both modes at every corner; port budgets of release 1.0 with the scan ports at 3.2 ns in func | 1.4, R56, sign-off |
+| 1.4: latency, throughput, rebuild | at most 12, at least 1.0, at most 15,999 | 10 cycles, 1.0, 7,990 cycles | 1.4, R56, bench `workload` at `+period_ns=8.0` |
+| 1.4: outline and pins | release 1.0's die within 0.1 %, every pin where release 1.3's LEF has it | die 1671.36 x 1300.32 um (2,173,303 um2); 295 of 295 pins equal to release 1.3's LEF | 1.4, R56, sign-off goal, own floorplan check, pin comparison |
+| 1.4: clock insertion and skew | 2.7 ns, 0.6 ns | 2.001 ns latest and 0.286 ns over every register and macro pin (own clock check); 1.866 ns mean and 0.280 ns in sign-off | 1.4, R56, 2f62b2b |
+| 1.4: static IR drop, power | 3 % per rail | 0.097 % (1.16 mV), 38.85 mW on the workload | 1.4, R56, 2f62b2b |
+| 1.4: cells | at most 62,000 | 23,804 synthesized, 33,969 placed with the 720 spares, ties, buffers and the tree | 1.4, R56, 2f62b2b |
+| 1.4: wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.022 | 1.4, R56, own correlation check |
+| 1.4: setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,687 that met 0.45 ns at global route; worst +0.178 ns on the routed layout before the ECO; margins 0.3, 0.6, 0.45 ns derived on R55 | 1.4, R56, own margin check |
+| 1.4: scan, spares | every register on a chain; release 1.2's spare groups | 3,292 flip-flops on 8 chains (456 or 457 on `clk`, 99 on `hclk`); 45 groups of 16, every row point within 148.5 um of a group | 1.4, R56, own scan check, spare report |
+| 1.4: bench and mutants | release 1.3's locked bench, mutants of every changed RTL part | 12 runs pass on RTL and netlist; 15 of 15 mutants caught, 13 by the bench and 2 by the pipeline proofs | 1.4, R56, sign-off bench, gatesim, faults |
 
 ## Building and testing
 
