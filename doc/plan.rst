@@ -688,13 +688,13 @@ At 115 MHz the worst setup slack of releases 1.0 to 1.3 is +0.33 to +0.40 ns, so
      - 8.0 ns
      -
 
-The east outputs lose the whole 0.695 ns, because their budget counts from the clock pin. With the register's clock-to-output of about 0.5 ns and its port buffer at the pin, 1.00 ns leaves about 0.3 ns for the wire, so the placement stage still pulls every output register and its buffer to the east edge. The limit allows 2.7 ns of insertion, and each nanosecond less gives the outputs 1.05 ns back. After extraction the tree's insertion is near 2.2 ns, as in release 1.0, which leaves the outputs about 0.5 ns more.
+The east outputs lose the whole 0.695 ns, because their budget counts from the clock pin. With the register's clock-to-output of about 0.5 ns and its port buffer at the pin, 1.00 ns leaves about 0.3 ns for the wire, so the placement stage still pulls every output register and its buffer to the east edge. The limit allows 2.7 ns of insertion, and each nanosecond less gives the outputs 1.05 ns back. After extraction the tree's latest insertion was 2.001 ns (R56), which gives the outputs about 0.7 ns more.
 
 A held field that crosses into ``clk`` is sampled two ``clk`` edges after the synchronized request rises, so it has 2 x 8.0 = 16 ns to settle. The 8.0 ns bound and up to 0.6 ns of skew that ``-ignore_clock_latency`` does not see leave 7.4 ns, well over the sampling register's setup.
 
 The hit-to-output latency stays 10 cycles (edge 0 to edge 10), against at most 12, because no lane stage is added or moved. The two multiplies and the bank mux keep the stages of the Lane pipeline section.
 
-A register read keeps five wait states. The request reaches the core's synchronizer after the second ``hclk`` edge of the transfer, and the acknowledge rises three to four ``clk`` periods later (24 to 32 ns at 8.0 ns, 26 to 35 ns at 8.695 ns), so in every phase it is first sampled at the third ``hclk`` edge and seen at the fourth. No change below adds a ``clk`` cycle to that path. This is derived from the RTL's stages and was not measured, since the bench bounds the wait states without counting them.
+A register read keeps five wait states. Counting the ``hclk`` edge of the address phase as edge 0, the request rises after edge 1, and the core's acknowledge rises three to four ``clk`` periods later (24 to 32 ns at 8.0 ns, 26 to 35 ns at 8.695 ns), so in every phase the slave's synchronizer samples it at edge 3, the slave sees it at edge 4 and the transfer ends at edge 5. No change below adds a ``clk`` cycle to that path. This is derived from the RTL's stages and was not measured, since the bench bounds the wait states without counting them.
 
 Changes
 ~~~~~~~
@@ -744,7 +744,7 @@ Floorplan and grid
 
 The speed grade's floorplan reads release 1.0's floorplan database and copies its die, core and every signal and clock pin shape for shape, so that the pins are where release 1.3's abstract has them. The macros are arranged as in release 1.0 by the same rules, then each one moves along its row until neither of its vertical edges lies under a TopMetal1 strap or within ``grid(top_clearance)`` (2 um) of one. The straps are read from release 1.0's floorplan and stay where they are, since they are the block's supply pins. The core grid's Metal5 straps stop at a macro, so a TopMetal1 strap that crosses a macro's edge meets them on a sliver too narrow for a via. In release 1.0 the strap from x = 866.40 to 869.68 um crossed the coefficient tables' west edge at 866.72 um and left four VSS vias out. In the speed grade the tables stand at x = 864.00 um, the second center tables keep the 250 um crossing channel west of them (x = 197.36 um), and the floorplan stage gives no PDN-0110 warning. The outer rows are already clear and keep release 1.0's places.
 
-On the speed grade's netlist the floorplan holds 351,536 um2 of cells, so the utilization at the floorplan is 52.4 % of release 1.0's core (R52). The spare groups add 8,410 um2.
+On the speed grade's netlist the floorplan holds 348,806 um2 of cells, so the utilization at the floorplan is 52.3 % of release 1.0's core (R56, 52.4 % on R52's first netlist). The spare groups add 8,410 um2, and the placed design fills 57.6 % of the core before the tree.
 
 Clock tree, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

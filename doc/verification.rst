@@ -119,7 +119,7 @@ Release 1.4
 
 The speed grade is judged by release 1.3's bench unchanged, on its own patched copy under ``build/grade125/src``. Every run of its design description adds ``+period_ns=8.0``, so the bench drives ``clk`` at 125 MHz, and the speed grade has no bench patch of its own. The twelve runs of release 1.3 pass on the RTL, and sign-off runs them on the final netlist too.
 
-Mutants of every changed piece of RTL are faults of the speed grade's configuration (``tests/cases/grade125/``). Thirteen are caught by the bench: a lane's initialization counter ending one word early, running one cycle late, or raising its done flag a cycle early or never, the low group of the product dropping a partial product, the high group shifted by 21, the bin half taken a stage early, ``DECIDE`` not waiting for the divider, ``SETUP`` skipping ``DECIDE``, segment 2 tried before segment 3, the third threshold taken from the wrong bit of its difference, the interrupt level on the gated clock again without its enable term, and the registered decode taking a staged coefficient write for a table access. Two change nothing that the bench can see at the ports, so the speed grade's pipeline proofs catch them instead: the product's first valid left out of the reset (a stray valid after a reset in pass 2 writes a result slot that is always written again before it is read), and the divider started for a uniform channel too (its quotient is then unused). A third mutant, lane 1 taking its initialization address from lane 0's counter, is equivalent, since both counters hold the same state in every cycle, and is not kept as a fault.
+Mutants of every changed piece of RTL are faults of the speed grade's configuration (``tests/cases/grade125/``). Thirteen are caught by the bench: a lane's initialization counter ending one word early, running one cycle late, or raising its done flag a cycle early or never, the low group of the product dropping a partial product, the high group shifted by 21, the bin half taken a stage early, ``DECIDE`` not waiting for the divider, ``SETUP`` skipping ``DECIDE``, segment 2 tried before segment 3, the third threshold taken from the wrong bit of its difference, the interrupt level on the gated clock again without its enable term, and the registered decode taking a staged coefficient write for a table access. Two change nothing that the bench can see at the ports, so the speed grade's pipeline proofs catch them instead: the product's first valid left out of the reset, and the divider started for a uniform channel too. Read from the RTL, the first gives one stray valid after a reset in pass 2, which writes a result slot that is always written again before it is read, and the second runs a division whose quotient is never used. A third mutant, lane 1 taking its initialization address from lane 0's counter, is equivalent, since both counters hold the same state in every cycle, and is not kept as a fault.
 
 ``make check-grade125-proofs`` runs four SBY tasks on the patched RTL with ``abc pdr``:
 

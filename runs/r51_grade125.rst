@@ -1,7 +1,7 @@
-R51 to R55 release 1.4: the 125 MHz speed grade
+R51 to R61 release 1.4: the 125 MHz speed grade
 ================================================
 
-Run R51 was release 1.3's patched RTL, synthesized with ``flow/synth.tcl`` and taken through placement with release 1.0's floorplan, settings and stage scripts, with only the period in the ``func`` constraints set to 8.0 ns (a scratch checkout, not kept). Runs R52 to R54 were ``make grade125 THREADS=8`` from empty build folders, each on the speed grade's files as they stood: R52 with the first three RTL changes of the design plan (initialization copies, the product's stage, ``DECIDE``), the output-only pull and the strap clearance; R53 with the threshold subtraction and the interrupt level on the free clock added; R54 with the registered bridge decode and the removal of repair-buffer chains added. R55 was ``make grade125-signoff THREADS=8 RECORD=--record`` on R54's build folder.
+Run R51 was release 1.3's patched RTL, synthesized with ``flow/synth.tcl`` and taken through placement with release 1.0's floorplan, settings and stage scripts, with only the period in the ``func`` constraints set to 8.0 ns (a scratch checkout, not kept). Runs R52 to R54 were ``make grade125 THREADS=8`` from empty build folders, each on the speed grade's files as they stood: R52 with the first three RTL changes of the design plan (initialization copies, the product's stage, ``DECIDE``), the output-only pull and the strap clearance; R53 with the threshold subtraction and the interrupt level on the free clock added; R54 with the registered bridge decode and the removal of repair-buffer chains added. R55 was ``make grade125-signoff THREADS=8 RECORD=--record`` on R54's build folder. R56 was ``make grade125-signoff THREADS=8 RECORD=--record`` from an empty build folder on commit 2f62b2b, with the stage margins derived on R55.
 
 Where the slack went
 --------------------
@@ -66,9 +66,63 @@ The chain removal joined one chain's end load to its driver, so ``u_datapath.u_l
 
 The floorplan stage of every run gave no PDN-0110 warning, where release 1.0's gives four (eight lines) for the coefficient tables' west edge.
 
+Sign-off and margins (R55, R56)
+-------------------------------
+
+R55 ended with SIGNOFF PASS, 30 checks passed (the record was written by the run), faults 15 of 15. Two of its own-check targets failed on errors of the targets, not of the layout: the view of the ``func`` constraints was named after its source file (``coypu_hcu.func_125.sdc``), which the view comparison did not find, and the floorplan check ran on the routed database, whose routing layers reach TopMetal1. Commit 2f62b2b names the view after the mode and runs the floorplan check on the placed database. R55's margin check passed, but two of the stage margins were under the largest optimism of their near-critical endpoints::
+
+   placement     0.233 largest near-critical optimism, margin 0.100
+   clock tree    0.525 (u_datapath.u_lane1.u_coef_ram.u_macro/A_ADDR[1]), margin 0.450
+   global route  0.360 (the same pin), margin 0.300
+
+The speed grade's margins became 0.3, 0.6 and 0.45 ns (design plan, Wire values and stage margins), and R56 was built with them from an empty build folder::
+
+   eco: round 0: func setup 0.178 ns (0), hold 0.071 ns (0), slew 3, capacitance 0, fanout 3; ...
+   eco: round 1: func setup 0.178 ns (0), hold 0.079 ns (0), slew 0, capacitance 0, fanout 0; shift setup 2.898 ns (0), hold 0.079 ns (0), ...; clean after 8 min
+   SIGNOFF PASS coypu_hcu_125: 30 passed; not applicable: frozen, rebuilt, levels, record
+   margin: 7789 endpoints after extraction, worst 0.178 ns, 0 failing; largest near-critical optimism 0.252, 0.026, 0.009 ns
+   correlation: median net R 1.000, C 1.022
+
+.. list-table:: Before and after the derived margins
+   :header-rows: 1
+
+   * - Figure
+     - R55
+     - R56
+   * - setup, sign-off (slow, func)
+     - +0.064 ns
+     - +0.178 ns
+   * - hold, sign-off (fast, func)
+     - +0.078 ns
+     - +0.079 ns
+   * - placed cells
+     - 33,886
+     - 33,969
+   * - cell area
+     - 521,252 um2
+     - 522,727 um2
+   * - power on the workload
+     - 38.77 mW
+     - 38.85 mW
+   * - buffer chains removed after the tree
+     - 9 (157 buffers)
+     - 12 (255 buffers)
+
+R56's pins were compared with release 1.3's abstract of run R47 by the commands of ``make grade125-compare-release13``, run by hand because release 1.3's views lay in R47's build folder: 295 LEF pins and 295 block terminals, none differing, and the same size. The Liberty comparison is in the integration notes (Release 1.4).
+
+After R56, ``make grade125-bad-inputs`` in its build folder ran release 1.0's bad-input targets with the speed grade's folder variables. Those targets depend on stage databases, so release 1.0's stage rules were aimed at the speed grade's folder: they wrote stamps of their own there, ran the technology set-up again, resynthesized the speed grade's netlist and began to rebuild its floorplan and placement before the run was stopped. No sign-off figure of R56 was taken after that. Commit ef844d6 limits ``grade125-bad-inputs`` to the speed grade's own cases.
+
+Releases 1.0 to 1.3 and the rebuild (R57 to R61)
+------------------------------------------------
+
+In R47's build folder, ``make eco1-signoff``, ``make eco2-signoff`` and ``make eco3-signoff`` ran in turn on commit 2f62b2b (R57 to R59), and ``make release10-signoff`` on commit ef844d6 (R60). Each ended with SIGNOFF PASS, the record among the passed checks, and every own check passed. The documents that the ECOs' patched copies include had changed, so make copied the sources again and resynthesized releases 1.1 and 1.3, but every stage stamp was unchanged and no layout stage ran: the four final databases are those of run R47 (files dated the day before). ``make own-checks-bad-inputs`` then caught all 21 bad inputs.
+
+R61 was ``make grade125-signoff THREADS=8`` in R56's build folder on commit ef844d6. The faulty bad-input run had rewritten the set-up, the synthesis and the first stages there, so make rebuilt the speed grade from the floorplan on. Its final database was byte-identical to R56's (``cmp``), and its GDS equal record for record but for the dates of the library and structure records.
+
 What failed or went unchecked
 -----------------------------
 
 - R52 and R53 did not close and were stopped in the ECO and in detailed routing.
 - The first mutant run found three of twelve mutants uncaught by the bench: two change nothing at the ports and are now caught by the pipeline proofs, and one is equivalent and was dropped (verification notes, Release 1.4).
+- ``make signoff`` was not run as one command: in turn its levels take about four hours on this machine, so its level targets ran as above.
 - The chain removal is a workaround for the repair's behavior, not a fix of it, and it can leave fanout misses for the next repair.

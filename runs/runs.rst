@@ -398,3 +398,51 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 33,886 placed
+   * - R56
+     - release 1.4, make grade125-signoff RECORD=--record from an empty build folder, commit 2f62b2b, margins 0.3, 0.6 and 0.45 ns: SIGNOFF PASS, 30 passed, faults 15 of 15; own checks passed; pins equal to release 1.3's abstract
+     - +0.178
+     - 0
+     - +0.241 / +0.079
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,969 placed
+   * - R57
+     - release 1.1, make eco1-signoff in R47's build folder, commit 2f62b2b: SIGNOFF PASS, 32 passed with the record; own checks passed; database not rebuilt (R47's)
+     - +0.146
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,098 placed
+   * - R58
+     - release 1.2, make eco2-signoff in the same folder and commit: SIGNOFF PASS, 31 passed with the record; views compared; own checks passed
+     - +0.335
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,829 placed
+   * - R59
+     - release 1.3, make eco3-signoff in the same folder and commit: SIGNOFF PASS, 32 passed with the record; own checks passed; masks Metal1 to Metal5 and Via1 to Via4
+     - +0.333
+     - 0
+     - +0.203 / +0.028
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,829 placed, 0 added
+   * - R60
+     - release 1.0, make release10-signoff in the same folder, commit ef844d6: SIGNOFF PASS, 30 passed with lock, goals and record; own checks passed
+     - +0.402
+     - 0
+     - +0.202 / +0.027
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 32,918 placed
+   * - R61
+     - release 1.4, make grade125-signoff in R56's build folder, commit ef844d6, rebuilt from the floorplan: final database byte-identical to R56's; SIGNOFF PASS, 31 passed with the record; own checks and both bad inputs passed
+     - +0.178
+     - 0
+     - +0.241 / +0.079
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 33,969 placed

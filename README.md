@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2, 1.3 and 1.4.** Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on the commit that built it (runs R57 to R60). Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, releases 1.0, 1.1, 1.2, 1.3 and 1.4.** Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -55,9 +55,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database. For the speed grade it runs `signoff run signoff/coypu_hcu_125.toml --only lock,design,bench` on its patched copy (`make grade125-bench`), its pipeline proofs (`make check-grade125-proofs`), its flow through global placement with the same checks and the floorplan check against release 1.0's floorplan (`make grade125-flow-ci`), and `signoff run --early` on its placed database (`make grade125-early`). On an idle machine `make ci` took 537 s in all (a clean clone with an empty HOME, commit b8381ce).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
+`make signoff` runs every level's target in turn, `release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff` and `grade125-signoff`, then the speed grade's comparison with release 1.3's views and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included. Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
 You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -67,9 +67,10 @@ You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, 
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbench, bit-exact Python model, vectors written by the model |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | technology set-up, synthesis, the Tcl flow library and the block's stage scripts, the project's own checks |
+| `constraints/` | SDC for the `func` and `shift` modes, and the speed grade's `func` mode (`func_125.sdc`) |
+| `flow/` | technology set-up, synthesis, the Tcl flow library, the block's stage scripts (`flow/coypu_hcu`) and the speed grade's (`flow/coypu_hcu_125`), the project's own checks |
 | `eco/` | patches and settings of the ECOs of releases 1.1, 1.2 and 1.3 |
+| `grade125/` | RTL, design-description and interface patches of the 125 MHz speed grade (release 1.4) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | interface specification, design plan, integration notes, flow guide, verification, review table |
 | `runs/` | run table, run records, the correlation and setup margin records, the layout pictures |
@@ -103,7 +104,7 @@ Open points, each written down with its figure:
 
 Release 1.1 is commit ffae986. Its ECO run from an empty build folder (R32) ended with SIGNOFF PASS on `signoff/coypu_hcu_eco1.toml`, and `make signoff` in the same build folder still signed off release 1.0 (R33). Later commits add the register-file hold proof to the ECO's own checks (which R32's own checks already ran) and change documents and run records, and both sign-offs passed again on commit 64b9dde (R34, R35). Release 1.1 adds an interrupt on the full flags and the revision field of `ID`. `CTRL` bit 1 is `FULL_IRQ_EN` (read and write, reset 0), `irq` is high while (`STATUS.DONE` and `CTRL.IRQ_EN`) or (any bit of `FULL` and `CTRL.FULL_IRQ_EN`), through the same synchronizer into `hclk`, and `ID` bits [7:5] read 1. The change is an ECO on release 1.0's final layout, and release 1.0's RTL, scripts, constraints, model and testbench are unchanged. The RTL, model, testbench and interface changes are the patches in `eco/eco1/`, which make applies to a copy of the sources in `build/eco1/src`, where the patched interface document gives the exact behavior. The design plan (Release 1.1 ECO) gives the method, the targets and the scan decision, and the verification notes list the new bench run and the mutants.
 
-    make signoff          # release 1.0, rebuilt and signed off as released
+    make release10-signoff   # release 1.0, rebuilt and signed off as released (make signoff before release 1.4)
     make eco1-signoff     # release 1.0's layout, then the ECO, signoff/coypu_hcu_eco1.toml and the own checks
 
 `make eco1-signoff` builds release 1.0 as `make signoff` does (the two targets share those stages, so a build folder holds them once), synthesizes the patched RTL with release 1.0's script, copies the fan-in cones of the four changed pins and the new register into release 1.0's final database (165 cells, and a tap buffer on each released net whose new loads lie over 50 um from its driver, 56 of the 103), removes the 49 gates that then drive nothing, places the new cells in free sites with every released cell locked, routes the changed nets and repairs timing with release 1.0's ECO script on the extraction. It then runs `signoff/coypu_hcu_eco1.toml`, whose `[frozen]` table starts from release 1.0's final database, and the own checks that apply to an ECO (clock, current, TopMetal2, scan, reset, and the register-file hold proof). The new register `u_regs.full_irq_enable` hangs on an existing leaf of the register file's gated clock (`clknet_5_10__leaf_u_regs_u_clock_gate_tap_north_clock`) and is not on a scan chain. `make eco1-report-paths` and `make eco1-picture` write the worst paths through the new cells and the picture below.
@@ -141,7 +142,7 @@ The ECO also upsizes release 1.1's tap `eco1_tap_15` in place and buffers the ne
 
     make eco2-signoff     # releases 1.0 and 1.1 as their targets build them, then the ECO, signoff/coypu_hcu_eco2.toml, views and own checks
     make eco1-signoff     # release 1.1, signoff/coypu_hcu_eco1.toml
-    make signoff          # release 1.0, signoff/coypu_hcu.toml
+    make release10-signoff   # release 1.0, signoff/coypu_hcu.toml
 
 All three targets share their stages in one build folder, so a folder holds each release's layout once. `make eco2-signoff` runs the sign-off first, then the views (on the flow's own extraction, as for release 1.0), the view comparison and the own checks that apply to an ECO: the register-file hold proof, clock, current, TopMetal2, scan (with no off-chain list, the spare flip-flops named so that none may be on a chain) and reset. `make eco2-report-paths` and `make eco2-picture` write the worst paths through the changed cells and the picture below, and `make bad-input-eco2` shows the scan and clock checks failing on a cut chain net, a spare on a chain and a clocked register named as a spare.
 
@@ -199,3 +200,37 @@ Open points of release 1.3, each written down with its figure:
 - The bench holds the hit at *F* + 1 to the new value, as every simulation without delays gives, so a free hit resolving to the old value was never exercised. It takes the `hclk` edge of a write from the nominal period, and it does not combine free hits with the histogram reads that it tracks during traffic (verification notes, Release 1.3).
 - The freeze net to lane 0 runs 990 um through one `sg13g2_buf_2`, and bit 6's readback gate lies 174 um from the bridge, which leaves that read path +0.528 ns against +1.35 ns before.
 - Neither the density of the changed layers nor the kit's extra DRC rules were checked. The four VSS vias that release 1.0's grid left out are missing here too.
+
+## Release 1.4, the 125 MHz speed grade
+
+Release 1.4 is release 1.3's function at 125 MHz (8.0 ns) in the slow corner, implemented anew from synthesis to GDS as a level of its own, `coypu_hcu_125`, on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3. `make grade125-signoff THREADS=8 RECORD=--record` from an empty build folder on commit 2f62b2b (run R56) ended with SIGNOFF PASS on `signoff/coypu_hcu_125.toml`, with the lock, the bench (release 1.3's locked bench at `+period_ns=8.0`), the faults (15 of 15 mutants of the changed RTL caught) and the goals among the passed checks, and every own check passed. The run wrote its figures to `runs/signoff.csv`, so its record check had nothing to compare. A second `make grade125-signoff` in the same folder on commit ef844d6, with those figures committed, rebuilt the speed grade to a byte-identical final database and passed 31 checks, the record among them (run R61). Its layout is below, and the design plan (Speed grade, 125 MHz) gives the budgets, every change with the paths that it moves, the floorplan and grid, and the stage margins.
+
+![Routed layout of the speed grade (run R56)](runs/grade125_layout.png)
+
+The registers, the ports and their behavior are release 1.3's, and only the rebuild takes longer, as the speed grade's interface document gives (7,990 cycles at 75 % load in the bench). The RTL changes are in `grade125/rtl.patch`, applied to a copy of release 1.3's patched sources under `build/grade125/src`: a copy of the memory initialization counter for each lane, a pipeline stage in the rebuild engine's bin-center product, a decision state before the divider, the hit's segment and offset from three subtractions side by side, the interrupt level on the free clock and the bridge's access decode registered with its address. None adds a cycle to the hit path (10 cycles from input to output) or to a register read. The floorplan copies release 1.0's die, core and pins from its floorplan database and keeps every macro edge clear of the TopMetal1 supply straps, which gives the grid the four VSS vias (PDN-0110) that releases 1.0 to 1.3 lack. Release 1.2's 45 spare groups are placed by the flow before detailed placement.
+
+    make grade125-signoff         # synthesis to GDS, signoff/coypu_hcu_125.toml, views, their comparison and the own checks
+    make grade125-bench           # the locked bench on the speed grade's copy, with the lock (run in CI)
+    make grade125-compare-release13   # pins and Liberty against release 1.3's views
+    make grade125 grade125-views grade125-compare-views grade125-report-paths grade125-picture grade125-bad-inputs
+
+| Run | What ran | Result |
+|---|---|---|
+| R51 | release 1.3's RTL at 8.0 ns with release 1.0's floorplan and flow, through placement | -1.235 ns on ideal clocks, the memory muxes behind the engine's initialization flag worst |
+| R52, R53 | the first RTL changes, `make grade125` from empty build folders | stopped at -1.146 ns after one ECO round and at -1.100 ns at global route: repair-buffer chains of 34 to 50 cells on the bridge's decode and elsewhere |
+| R54 | registered bridge decode and the removal of buffer chains added | ECO clean after one round: +0.064 ns setup, +0.081 ns hold |
+| R55 | `make grade125-signoff RECORD=--record` on R54's build folder, commit 79bcd9c | SIGNOFF PASS, 30 passed, faults 15 of 15; two target errors in the views and floorplan check, and two stage margins under the largest near-critical optimism (0.525 and 0.360 ns against 0.45 and 0.3) |
+| R56 | `make grade125-signoff THREADS=8 RECORD=--record` from an empty build folder, commit 2f62b2b, margins 0.3, 0.6 and 0.45 ns from R55's data | SIGNOFF PASS: 30 checks passed, lock, design, bench, gatesim, faults (15 of 15), equiv, crossings, timing, DRC, LVS, antenna, IR and goals among them; not applicable: frozen, rebuilt, levels, record (written by this run). Setup +0.178 ns, hold +0.079 ns. Views written and compared with the layout (0 pins differ); own checks passed: floorplan against release 1.0's, hold proof, pipeline proofs, clock, current, TopMetal2, correlation, margin, scan, reset. 67 minutes |
+| R57, R58, R59 | `make eco1-signoff`, `eco2-signoff` and `eco3-signoff` in turn in R47's build folder, commit 2f62b2b | SIGNOFF PASS for each (release 1.1: 32 passed; release 1.2: 31; release 1.3: 32), the record among them; release 1.2's and 1.3's views compared, release 1.3's mask report written, own checks passed. No release stage was rebuilt, since none of its inputs changed, so the databases are R47's |
+| R60 | `make release10-signoff` in the same folder, commit ef844d6 | SIGNOFF PASS coypu_hcu: 30 passed, lock, goals and record among them; own checks passed. `make own-checks-bad-inputs` then caught all 21 bad inputs |
+| R61 | `make grade125-signoff THREADS=8` in R56's build folder, commit ef844d6, after a faulty bad-input target had rewritten its early stages | rebuilt from the floorplan on to a final database byte-identical to R56's; SIGNOFF PASS: 31 passed, lock, bench, faults (15 of 15), goals and record among them; not applicable: frozen, rebuilt, levels. Views written and compared (0 pins differ), own checks passed; `make grade125-bad-inputs` caught both of its cases, and the pin and Liberty comparison with release 1.3's views gave R56's figures. 72 minutes |
+
+Open points of release 1.4, each written down with its figure:
+
+- Two mutants change nothing that the locked bench sees at the ports (the product's first valid left out of the reset, and the divider started for a uniform channel), so the pipeline proofs catch them instead of the bench. A third, lane 1 taking lane 0's initialization address, is equivalent and is not kept (verification notes, Release 1.4).
+- The wait states of a register read (five) and a write (six) at 125 MHz are derived from the RTL's stages, not measured: the locked bench bounds them without counting them.
+- `ID` reads as in release 1.3, so software cannot tell the speed grade from release 1.3.
+- The repair after the tree strings chains of up to 50 repair buffers on side branches, which the flow removes after each setup repair (12 chains and 255 buffers after R56's tree). The removal is a workaround, and it can leave a fanout miss for the next repair (R54).
+- Neither the density of the layers nor the kit's extra DRC rules were checked, as for releases 1.0 to 1.3. No fault simulation or scan pattern set was made for the new netlist.
+- `make signoff` was not run as one command. In turn its levels take about four hours here, so the level targets ran as R56 to R61 show, and `make grade125-compare-release13`'s commands were run by hand against R47's release 1.3 views.
+- The shared own checks (clock, current, TopMetal2, correlation, margin, scan, reset) are shown failing on bad inputs of release 1.0's data; on the speed grade only its own two cases are run.
