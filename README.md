@@ -232,5 +232,6 @@ Open points of release 1.4, each written down with its figure:
 - `ID` reads as in release 1.3, so software cannot tell the speed grade from release 1.3.
 - The repair after the tree strings chains of up to 50 repair buffers on side branches, which the flow removes after each setup repair (12 chains and 255 buffers after R56's tree). The removal is a workaround, and it can leave a fanout miss for the next repair (R54).
 - Neither the density of the layers nor the kit's extra DRC rules were checked, as for releases 1.0 to 1.3. No fault simulation or scan pattern set was made for the new netlist.
+- The speed grade's floorplan, placement, spare-group, repair-after-the-tree and global-route scripts repeat most of release 1.0's scripts and of release 1.2's spare-group code (`duplicates` lists them). Moving the shared parts into the flow library would change the stamps of every released stage, so they were left.
 - `make signoff` was not run as one command. In turn its levels take about four hours here, so the level targets ran as R56 to R61 show, and `make grade125-compare-release13`'s commands were run by hand against R47's release 1.3 views.
 - The shared own checks (clock, current, TopMetal2, correlation, margin, scan, reset) are shown failing on bad inputs of release 1.0's data; on the speed grade only its own two cases are run.
