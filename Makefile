@@ -1330,3 +1330,284 @@ check-grade125-proofs: | $(GRADE_DESIGN)
 	@mkdir -p $(GRADE_CHECKS)/logs
 	$(PYTHON) flow/checks/grade125_proofs.py --sby flow/checks/grade125.sby --out $(GRADE_CHECKS)/proofs \
 	  | tee $(GRADE_CHECKS)/logs/grade125_proofs.log
+
+# Release 1.5, the low-power build
+# Release 1.3's function at 115 MHz with clock gates planned from the workload's
+# activity, implemented from synthesis on release 1.0's outline and pins. The
+# speed grade's stage scripts run with this build's settings.
+LP := $(BUILD)/lp
+LP_SRC := $(LP)/src
+LP_FLOW := $(LP)/flow
+LP_STAMPS := $(LP)/stamps
+LP_LOGS := $(LP)/logs
+LP_PATCHES := lp/rtl.patch
+LP_DESIGN := $(LP)/design.json
+LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_SOURCES))
+LP_NETLIST := $(LP)/synth/coypu_hcu.v
+LP_SDC := constraints/func.sdc
+LP_LIBRARY := $(FLOW_LIBRARY) flow/coypu_hcu_125/setup.tcl flow/coypu_hcu_lp/setup.tcl flow/coypu_hcu_lp/stage.tcl
+LP_OPENROAD = THREADS=$(THREADS) SDC=$(LP_SDC) FLOW_DIR=$(LP_FLOW) openroad -no_init -threads $(THREADS) -exit
+LP_RUN = $(LP_OPENROAD) flow/coypu_hcu_lp/stage.tcl
+LP_SET = --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+LP_FLOORPLAN_DB := $(LP_FLOW)/2_floorplan.odb
+LP_GLOBAL_PLACE_DB := $(LP_FLOW)/3_1_place_gp.odb
+LP_SCAN_DB := $(LP_FLOW)/3_2_place_scan.odb
+LP_PLACE_DB := $(LP_FLOW)/3_place.odb
+LP_TREE_DB := $(LP_FLOW)/4_1_cts.odb
+LP_CTS_DB := $(LP_FLOW)/4_cts.odb
+LP_GLOBAL_ROUTE_DB := $(LP_FLOW)/5_1_grt.odb
+LP_ROUTE_DB := $(LP_FLOW)/5_2_route.odb
+LP_FINISH_DB := $(LP_FLOW)/6_1_finish.odb
+LP_FINISH_GDS := $(LP_FLOW)/6_1_finish.gds
+LP_FINAL_DB := $(LP_FLOW)/6_final.odb
+LP_FINAL_GDS := $(LP_FLOW)/6_final.gds
+LP_CHAINS := $(LP_FLOW)/reports/scan_chains.txt
+LP_VIEWS := $(LP)/views
+LP_CHECKS := $(LP)/checks
+LP_SIGNOFF_OUT := $(BUILD)/signoff/lp
+LP_SPARES := spare_g*_flop_*
+
+.PHONY: lp lp-synth lp-floorplan lp-global-place lp-place lp-cts lp-global-route lp-route lp-bench lp-signoff lp-views \
+  lp-compare-views lp-compare-release13 lp-report-paths lp-picture lp-power lp-lockstep lp-own-checks lp-flow-ci lp-early \
+  lp-floorplan-check lp-bad-inputs
+
+lp: $(LP_FINAL_GDS)
+lp-synth: $(LP_NETLIST)
+lp-floorplan: $(LP_FLOORPLAN_DB)
+lp-global-place: $(LP_GLOBAL_PLACE_DB)
+lp-place: $(LP_PLACE_DB)
+lp-cts: $(LP_CTS_DB)
+lp-global-route: $(LP_GLOBAL_ROUTE_DB)
+lp-route: $(LP_ROUTE_DB)
+
+# Content stamps
+$(LP_STAMPS)/source.stamp: FORCE
+	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO3_PATCHES) $(LP_PATCHES) $(ECO1_SOURCES)
+
+$(LP_STAMPS)/synth.stamp: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(ECO1_PATCHES) $(ECO3_PATCHES) $(LP_PATCHES) $(RTL_SOURCES) \
+	  --set "COEF_WIDTH=$(COEF_WIDTH)" --set "YOSYS=$(YOSYS_VERSION)"
+
+$(LP_STAMPS)/floorplan.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/floorplan.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
+
+$(LP_STAMPS)/global_place.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/global_place.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
+
+$(LP_STAMPS)/scan.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/scan.tcl $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
+
+$(LP_STAMPS)/place.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/place.tcl flow/coypu_hcu_125/spares.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
+
+$(LP_STAMPS)/cts.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_lp/clock.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
+
+$(LP_STAMPS)/cts_repair.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/clock_repair.tcl flow/coypu_hcu_125/repair.tcl flow/coypu_hcu/shift_hold.tcl \
+	  $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
+
+$(LP_STAMPS)/global_route.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu_125/global_route.tcl flow/coypu_hcu_125/repair.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
+
+$(LP_STAMPS)/route.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/route.tcl $(LP_LIBRARY) $(LP_SET)
+
+$(LP_STAMPS)/finish.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/finish.tcl flow/scripts/stream.py $(LP_LIBRARY) $(LP_SET)
+
+$(LP_STAMPS)/eco.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc \
+	  constraints/common.sdc $(LP_SET)
+
+$(LP_STAMPS)/views.stamp: FORCE
+	@$(STAMP) $@ flow/coypu_hcu/views.tcl $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
+
+# Patched copy of the sources
+$(LP_DESIGN): $(LP_STAMPS)/source.stamp flow/scripts/eco_design.py
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC) $(LP_LOGS)
+	cp -r $(ECO1_COPIED) $(LP_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES) $(LP_PATCHES); do echo "lp: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -r - -d $(LP_SRC) < $$patch; done
+	$(PYTHON) flow/scripts/eco_design.py --copy $(LP_SRC) --out $@
+
+# Synthesis of the patched RTL with release 1.0's script
+$(LP_NETLIST): $(LP_STAMPS)/synth.stamp $(PLATFORM) | $(LP_DESIGN)
+	TMPDIR=/tmp THREADS=$(THREADS) COEF_WIDTH=$(COEF_WIDTH) SYNTH_DIR=$(LP)/synth RTL_SOURCES="$(LP_RTL)" \
+	  yosys -q -l $(LP_LOGS)/1_synth.log -c flow/synth.tcl
+	@grep -A3 "cells$$" $(LP)/synth/cells.rpt | head -4
+
+# Floorplan on release 1.0's outline and pins, with the speed grade's script
+$(LP_FLOORPLAN_DB): $(LP_STAMPS)/floorplan.stamp $(LP_NETLIST) $(FLOORPLAN_DB)
+	@mkdir -p $(LP_LOGS)
+	LP_STAGE=flow/coypu_hcu_125/floorplan.tcl $(LP_RUN) | tee $(LP_LOGS)/2_floorplan.log
+
+$(LP_GLOBAL_PLACE_DB): $(LP_STAMPS)/global_place.stamp $(LP_FLOORPLAN_DB)
+	LP_STAGE=flow/coypu_hcu/global_place.tcl $(LP_RUN) | tee $(LP_LOGS)/3_1_place_gp.log
+
+$(LP_SCAN_DB): $(LP_STAMPS)/scan.stamp $(LP_GLOBAL_PLACE_DB)
+	LP_STAGE=flow/coypu_hcu/scan.tcl $(LP_RUN) | tee $(LP_LOGS)/3_2_place_scan.log
+
+$(LP_PLACE_DB): $(LP_STAMPS)/place.stamp $(LP_SCAN_DB)
+	LP_STAGE=flow/coypu_hcu_125/place.tcl $(LP_RUN) | tee $(LP_LOGS)/3_place.log
+
+$(LP_TREE_DB): $(LP_STAMPS)/cts.stamp $(LP_PLACE_DB)
+	$(LP_OPENROAD) flow/coypu_hcu_lp/clock.tcl | tee $(LP_LOGS)/4_1_cts.log
+
+$(LP_CTS_DB): $(LP_STAMPS)/cts_repair.stamp $(LP_TREE_DB)
+	LP_STAGE=flow/coypu_hcu_125/clock_repair.tcl $(LP_RUN) | tee $(LP_LOGS)/4_2_cts_repair.log
+	LP_STAGE=flow/coypu_hcu/shift_hold.tcl $(LP_RUN) | tee $(LP_LOGS)/4_cts.log
+
+$(LP_GLOBAL_ROUTE_DB): $(LP_STAMPS)/global_route.stamp $(LP_CTS_DB)
+	LP_STAGE=flow/coypu_hcu_125/global_route.tcl $(LP_RUN) | tee $(LP_LOGS)/5_1_grt.log
+
+$(LP_ROUTE_DB): $(LP_STAMPS)/route.stamp $(LP_GLOBAL_ROUTE_DB)
+	LP_STAGE=flow/coypu_hcu/route.tcl $(LP_RUN) | tee $(LP_LOGS)/5_2_route.log
+
+$(LP_FINISH_GDS): $(LP_STAMPS)/finish.stamp $(LP_ROUTE_DB)
+	LP_STAGE=flow/coypu_hcu/finish.tcl $(LP_RUN) | tee $(LP_LOGS)/6_1_finish.log
+	$(STREAM) --def $(LP_FLOW)/6_1_finish.def --out $@ | tee -a $(LP_LOGS)/6_1_finish.log
+
+$(LP_FINAL_GDS): $(LP_STAMPS)/eco.stamp $(LP_FINISH_GDS)
+	LP_STAGE=flow/coypu_hcu/eco.tcl $(LP_RUN) | tee $(LP_LOGS)/6_final.log
+	$(STREAM) --def $(LP_FLOW)/6_final.def --out $@ | tee -a $(LP_LOGS)/6_final.log
+
+# The locked bench on the low-power copy, with the lock, run in CI
+lp-bench: $(LP_DESIGN)
+	signoff run -j $(THREADS) signoff/coypu_hcu_lp.toml --only lock,design,bench --out $(BUILD)/signoff/lp_bench
+
+# Hand-off views, as release 1.0's views target writes them, one corner a session
+LP_VIEW_RUN = VIEW_DIR=$(LP_VIEWS) LP_STAGE=flow/coypu_hcu/views.tcl $(LP_RUN)
+lp-views: $(LP_VIEWS)/coypu_hcu.gds
+
+$(LP_VIEWS)/coypu_hcu.v: $(LP_FINAL_GDS)
+	@mkdir -p $(LP_VIEWS)
+	VIEW_CORNER=slow VIEW_ABSTRACT=1 $(LP_VIEW_RUN) | tee $(LP_LOGS)/views_abstract.log
+
+$(LP_VIEWS)/coypu_hcu.gds: $(LP_STAMPS)/views.stamp $(LP_VIEWS)/coypu_hcu.v
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(LP_VIEW_RUN) | tee $(LP_LOGS)/views_func.log
+	VIEW_CORNER=slow VIEW_CONSTRAINTS=1 $(subst SDC=$(LP_SDC),SDC=constraints/shift.sdc,$(LP_VIEW_RUN)) \
+	  | tee $(LP_LOGS)/views_shift.log
+	VIEW_CORNER=slow $(LP_VIEW_RUN) | tee $(LP_LOGS)/views_slow.log
+	VIEW_CORNER=typical $(LP_VIEW_RUN) | tee $(LP_LOGS)/views_typical.log
+	VIEW_CORNER=fast $(LP_VIEW_RUN) | tee $(LP_LOGS)/views_fast.log
+	cp $(LP_CHAINS) $(LP_VIEWS)/coypu_hcu.scan_chains.txt
+	cp $(LP_FINAL_GDS) $@
+
+# Views against the build's own timing and layout
+lp-compare-views:
+	$(MAKE) --no-print-directory compare-views VIEWS=$(LP_VIEWS) FLOW=$(LP_FLOW) SDC=$(LP_SDC)
+
+# Pins against release 1.3's abstract, and the Liberty views against release 1.3's
+# The target stops when a pin differs, since the build must drop into release
+# 1.3's place in the chip. It builds release 1.3's views if they are missing.
+lp-compare-release13: $(ECO3_VIEWS)/coypu_hcu.gds $(LP_VIEWS)/coypu_hcu.gds
+	@mkdir -p $(LP_VIEWS)/compare_release13
+	COMPARE_STEP=pins COMPARE_DIR=$(LP_VIEWS)/compare_release13 VIEW_DIR=$(ECO3_VIEWS) FLOW_DIR=$(LP_FLOW) \
+	  $(CHECK_OPENROAD) flow/scripts/compare_views.tcl | tee $(LP_VIEWS)/compare_release13/pins.log
+	grep -q "block terminals, 0 differ, same size" $(LP_VIEWS)/compare_release13/pins.log
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) flow/scripts/lib_compare.py --old $(ECO3_VIEWS)/coypu_hcu_$$corner.lib --new $(LP_VIEWS)/coypu_hcu_$$corner.lib \
+	    --report $(LP_VIEWS)/compare_release13/liberty_$$corner.rpt || exit 1 ; \
+	done
+
+# Sign-off of the build, its views, then the own checks on its layout
+lp-signoff: $(LP_FINAL_GDS) $(LP_VIEWS)/coypu_hcu.v $(LP_DESIGN) $(LP_NETLIST)
+	signoff validate signoff/coypu_hcu_lp.toml
+	status=0 ; \
+	signoff run -j $(THREADS) signoff/coypu_hcu_lp.toml $(RECORD) --out $(LP_SIGNOFF_OUT) | tee $(LP_LOGS)/signoff.log || status=1 ; \
+	$(MAKE) --no-print-directory lp-views || status=1 ; \
+	$(MAKE) --no-print-directory lp-compare-views || status=1 ; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1 ; \
+	$(MAKE) --no-print-directory lp-power || status=1 ; \
+	exit $$status
+
+# Own checks on the build's layout
+LP_CHECK_VARS = CHECKS=$(LP_CHECKS) FLOW=$(LP_FLOW) SDC=$(LP_SDC) PLACE_DB=$(LP_PLACE_DB) \
+  CLOCK_DB=$(LP_CTS_DB) GRT_DB=$(LP_GLOBAL_ROUTE_DB) FINISH_DB=$(LP_FINISH_DB) FINAL_DB=$(LP_FINAL_DB) \
+  FINAL_GDS=$(LP_FINAL_GDS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) SCAN_NETLIST=$(LP_VIEWS)/coypu_hcu.v \
+  SCAN_CHAINS=$(LP_CHAINS) SCAN_SPARES='$(LP_SPARES)' CLOCK_SPARES='$(LP_SPARES)' RESET_DESIGN=$(LP_DESIGN) \
+  MARGIN_SETUP=flow/coypu_hcu_lp/setup.tcl MARGIN_RECORD=runs/lp_setup_margin.rst \
+  CORRELATION_RECORD=runs/lp_correlation.rst MARGINS_FROM="$(LP_MARGINS_FROM)"
+LP_MARGINS_FROM := release 1.0's margins (run R24's routed layout before the ECO)
+
+lp-own-checks:
+	@mkdir -p $(LP_CHECKS)/logs
+	status=0 ; $(MAKE) --no-print-directory lp-floorplan-check CHECK_DB=$(LP_PLACE_DB) || status=1 ; \
+	$(MAKE) --no-print-directory check-lp-gating || status=1 ; \
+	$(MAKE) --no-print-directory lp-lockstep || status=1 ; \
+	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-correlation check-margin check-scan \
+	  check-reset $(LP_CHECK_VARS) || status=1 ; \
+	exit $$status
+
+lp-floorplan-check:
+	@mkdir -p $(LP_LOGS)
+	THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit -python flow/scripts/floorplan_check.py \
+	  --db $(CHECK_DB) --floorplan $(LP_FLOW)/2_1_floorplan.odb --setup flow/coypu_hcu_lp/setup.tcl \
+	  --reference $(FLOORPLAN_DB) | tee $(LP_LOGS)/floorplan_check.log
+
+# Synthesis through global placement with its checks, and the early sign-off, run in CI
+lp-flow-ci: $(LP_GLOBAL_PLACE_DB)
+	CHECK_DB=$(LP_GLOBAL_PLACE_DB) CHECK_LEGAL=0 $(LP_OPENROAD) flow/lib/checks.tcl | tee $(LP_LOGS)/ci_checks.log
+	$(MAKE) --no-print-directory lp-floorplan-check CHECK_DB=$(LP_GLOBAL_PLACE_DB)
+
+lp-early: $(LP_GLOBAL_PLACE_DB)
+	signoff run -j $(THREADS) signoff/coypu_hcu_lp.toml --early $(LP_GLOBAL_PLACE_DB) --out $(BUILD)/signoff/lp_early
+
+# Worst setup paths at the slow corner and hold paths at the fast one, with cell locations
+lp-report-paths:
+	$(MAKE) --no-print-directory report-paths FINAL_DB=$(LP_FINAL_DB) SDC=$(LP_SDC) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) \
+	  PATHS_DIR=$(LP_CHECKS)
+
+# Layout picture
+lp-picture: $(LP)/layout.png
+
+$(LP)/layout.png: $(LP_FINAL_DB) flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(LP_FINAL_DB) PICTURE=$@ PICTURE_WIDTH=1000 $(LP_OPENROAD) flow/lib/picture.tcl \
+	  | tee $(LP_LOGS)/picture.log
+	@test -s $@
+
+# Workload power by group and unit, from sign-off's runs of release 1.3 and of this build
+# Each breakdown reads a sign-off run folder, so release 1.3's needs make eco3-signoff
+# and this build's make lp-signoff first.
+LP_POWER := $(LP)/power
+
+lp-power:
+	@mkdir -p $(LP_POWER)
+	for level in eco3 lp; do \
+	  test -s $(BUILD)/signoff/$$level/report.json || { echo "lp-power: $(BUILD)/signoff/$$level has no sign-off run"; exit 1; } ; \
+	  POWER_DB=$(BUILD)/signoff/$$level/layout/final.odb POWER_TREE=$(LP_POWER)/$${level}_tree.tsv \
+	    $(CHECK_OPENROAD) flow/scripts/clock_levels.tcl | tee $(LP_POWER)/$${level}_tree.log ; \
+	done
+	$(PYTHON) flow/scripts/power_breakdown.py --signoff $(BUILD)/signoff/eco3 --tree $(LP_POWER)/eco3_tree.tsv \
+	  --out $(LP_POWER)/release13.rst --title "Release 1.3 workload power"
+	$(PYTHON) flow/scripts/power_breakdown.py --signoff $(BUILD)/signoff/lp --tree $(LP_POWER)/lp_tree.tsv \
+	  --out $(LP_POWER)/lp.rst --title "Release 1.5 workload power"
+
+# Lockstep test of release 1.3's RTL against this build's
+# Both patched copies must exist, but their dates are not compared, so that a
+# mutant planted in the build's copy is run as it stands.
+LP_LOCKSTEP_CYCLES ?= 200000
+
+lp-lockstep: | $(ECO3_DESIGN) $(LP_DESIGN)
+	@mkdir -p $(LP_CHECKS)/logs
+	$(PYTHON) flow/checks/lockstep.py --reference $(ECO3_SRC)/rtl --design $(LP_SRC)/rtl --cycles $(LP_LOCKSTEP_CYCLES) \
+	  --threads $(CHECK_THREADS) --out $(LP_CHECKS)/lockstep | tee $(LP_CHECKS)/logs/lockstep.log
+
+# Bad inputs of the build's own checks
+# The checks that the build shares with release 1.0 are shown failing by make
+# own-checks-bad-inputs on release 1.0's data, and are not run again here on this
+# build's folder, which would aim release 1.0's stage rules at its databases.
+LP_BAD := $(LP_CHECKS)/cases
+
+lp-bad-inputs: | $(LP_DESIGN)
+	@mkdir -p $(LP_BAD)
+	$(CHECK_ODB_PYTHON) tests/cases/checks/move_pin.py $(LP_PLACE_DB) $(LP_BAD)/moved_pin.odb "hwdata[7]" 4.8
+	$(EXPECT_FAILURE) --name "floorplan with a pin moved off release 1.0's place" --says "FAIL every signal pin as in" \
+	  --log $(LP_BAD)/moved_pin.log -- \
+	  env THREADS=$(CHECK_THREADS) openroad -no_init -threads $(CHECK_THREADS) -exit -python flow/scripts/floorplan_check.py \
+	  --db $(LP_BAD)/moved_pin.odb --floorplan $(LP_FLOW)/2_1_floorplan.odb --setup flow/coypu_hcu_lp/setup.tcl \
+	  --reference $(FLOORPLAN_DB)
+	bash tests/cases/lockstep/run_bad_input.sh $(LP_BAD)/lockstep
+	sh tests/cases/power/run_bad_inputs.sh $(BUILD)/signoff/eco3 $(LP_BAD)/power

@@ -779,3 +779,147 @@ The stage margins are derived as in Timing closure, from the routed, filled layo
      - 0.45
 
 Run R56 was built with these margins from an empty build folder. Its routed layout before the ECO read +0.178 ns after extraction, with no failing endpoint, and every stage's largest near-critical optimism lay under its margin. The coefficient table's address path, which set R55's margins after the tree and at global route, is not among R56's most optimistic near-critical endpoints there, and the largest optimism of those stages fell to a few tens of picoseconds. On R56 the median net's resistance was again 1.000 of extraction and its capacitance 1.022.
+
+Low-power build
+---------------
+
+Release 1.5 is release 1.3's function at 115 MHz with clock gates planned from the workload's activity. It is a level of its own, ``coypu_hcu_lp``, implemented from synthesis to GDS on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.4. Its limits are release 1.0's with a ceiling of 30.5 mW on the workload's power, 85 % of release 1.3's 35.90 mW (run R47). The sources are release 1.3's patched copy with the low-power patch ``lp/rtl.patch``, which make applies to a copy under ``build/lp/src``. No speed-grade patch is stacked under it, since at 8.695 ns every gate's enable meets its budget from release 1.3's logic (Enable budget). Registers, ports, ``ID``, wait states, the hit-to-output latency of 10 cycles and the corrector's stages are release 1.3's.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is sign-off's workload power of release 1.3 (run R47, typical corner, 604 us of the bench's workload), split by ``flow/scripts/power_breakdown.py`` with the clock tree's levels from ``flow/scripts/clock_levels.tcl``. The full tables are in ``runs/lp_power_release13.rst``.
+
+.. list-table:: Release 1.3 on the workload (R47, typical corner)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - clock tree, 919 cells (741 buffers and 146 balancing loads on ``clk``, 23 buffers on ``hclk``)
+     - 14.68
+   * - registers of both lanes (2,122 flip-flops, every one on the free clock)
+     - 13.62
+   * - other registers (rebuild engine and register file behind their gates, bridge, fabric slave, outputs)
+     - 2.01
+   * - logic
+     - 4.36
+   * - SRAMs
+     - 1.22
+   * - total
+     - 35.90
+
+Of the tree's power, 10.9 mW is drawn in levels 13 to 15, which drive 3,010 of the 3,121 ``clk`` pins, and the 155 balancing loads draw 0.83 mW. The tree is 16 levels deep. Its two gates sit at level 6, and every register of both lanes is clocked in every cycle.
+
+The registers that a gate can serve load only when a hit, a table access or a bus transfer is in flight. Sign-off's activity of R47 gives each group's valid or start flag as the fraction of core cycles in which the group takes a new value.
+
+.. list-table:: Register groups and their load fraction on the workload (R47)
+   :header-rows: 1
+
+   * - Group, in each lane unless named
+     - Flip-flops (both lanes)
+     - Power, R47 (mW)
+     - Loads in
+     - Fraction of cycles
+   * - corrector stages ``select`` to ``result``
+     - 1,008
+     - 6.99
+     - the valid of the stage ahead
+     - 0.170
+   * - input, read and fetch stages
+     - 258
+     - 2.15
+     - ``hit_valid``, ``in_valid``, ``read_valid``
+     - 0.170
+   * - center and coefficient read words
+     - 256
+     - 1.32
+     - the edge after a read of the macro
+     - 0.19 or less
+   * - histogram pipeline and forwarding
+     - 310
+     - 1.52
+     - an operation (count, read, halve, clear)
+     - 0.192
+   * - window check and output data
+     - 192
+     - 1.27
+     - ``result_valid``, and ``check_valid`` or ``out_valid``
+     - 0.170
+   * - table access pipeline
+     - 68
+     - 0.32
+     - a granted table access
+     - 0.016
+   * - bridge access and response
+     - 82
+     - 0.34
+     - the request's rise, the finish
+     - 0.03
+   * - fabric slave held address, data and read data
+     - 81
+     - 0.17
+     - a transfer's start, its capture cycle, a read's completion
+     - under 0.1 of ``hclk`` cycles
+
+Changes
+~~~~~~~
+
+Each register group above gets a clock gate behind the ``hcu_clock_gate`` wrapper (``sg13g2_slgcp_1``), opened exactly in the cycles in which the group loads in release 1.3's logic, so that every register holds what it would have loaded. The valid flags, the histogram's control, the counters and every register with a reset that loads in most cycles stay on the free clock. The gates and the registers that each one clocks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_in_gate``
+     - ``in_data``
+     - ``hit_valid``
+   * - ``u_read_gate``, ``u_fetch_gate``
+     - the read and fetch stages' fields
+     - ``in_valid``, ``read_valid``
+   * - ``u_bank0_gate``, ``u_bank1_gate``, ``u_coefficient_gate``
+     - ``bank0_word``, ``bank1_word``, ``coefficient_word``
+     - a new flag flip-flop that holds the macro's read of the last edge. A macro's read data changes only on an edge with a read, so the word is taken on the edge after each read
+   * - ``u_corrector.u_select_gate`` to ``u_result_gate``
+     - each corrector stage's fields
+     - the valid of the stage ahead
+   * - ``u_window.u_check_gate``, ``u_window.u_out_gate``
+     - ``check_data``, ``out_data``
+     - ``result_valid``, and ``check_valid | out_valid``. Output data is zero whenever ``out_valid`` is low, so with neither flag set it holds what it would load
+   * - ``u_hist.u_access_gate``, ``u_fetch_gate``, ``u_word_gate``, ``u_newer_gate``, ``u_older_gate``, ``u_copy_gate``
+     - the histogram pipeline's address, half, read word, forwarding words and copy
+     - an operation, ``access_valid``, the read of the last edge, ``fetch_valid``, ``newer_valid``, ``fetch_halve``
+   * - ``u_table_read_gate``, ``u_table_fetch_gate``, ``u_table_data_gate``
+     - the table access pipeline and ``table_read_data``
+     - ``table_grant``, ``table_read_valid``, ``table_fetch_valid``
+   * - ``u_bridge.u_access_gate``, ``u_response_gate``
+     - the copied access and the response
+     - ``start``, ``finish``
+   * - ``u_ahb.u_address_gate``, ``u_data_gate``, ``u_read_gate``
+     - ``held_address`` and ``held_write``, ``held_write_data``, the read data
+     - ``transfer_start``, the capture state, and a read's completion or the new ``read_held`` flag of the cycle after it
+
+The rebuild engine's and the register file's gates stay as in release 1.3. Each lane has 23 gates, the bridge two and the fabric slave three, 51 in all with the two of release 1.3. A gate saves what its registers draw in the cycles in which it is closed, and the leaf buffers of the tree below it. From the R47 figures the registers behind the new gates draw 13.9 mW, and at the fractions above about 11.6 mW of that is saved. The leaf levels of the tree draw 10.9 mW, and about two thirds of their pins are behind a new gate, so about 5 mW more is saved there. The gate taps, the gates and the balancing chains ahead of the gates (Clock tree for the gates) add back about 1 to 2 mW. The expected workload power is therefore about 20 to 21 mW, against 30.5 mW. The rest of the breakdown holds nothing of that size: the logic's 4.4 mW follows the hits, and the SRAMs' 1.2 mW is drawn only on an access.
+
+Clock tree for the gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk runs from the southwest pin to taps on either side of the center line, as in release 1.0. The rebuild engine's and the register file's gates clock registers of both lane bands, so they stay beside the taps with a tap of their own in each band. Every other gate clocks one group in one band and stays where placement put it, beside its registers. It is fed by a gate tap of its band, a buffer next to the trunk's taps whose tree reaches only the gates, so that a gate is a sink of the first tree below the trunk and the root of its registers' own tree (``flow/coypu_hcu_lp/clock.tcl``). A gated branch then has the gate tap's tree, the gate and its own tree of one to three levels, against the sixteen levels of release 1.3.
+
+A gate's own tree is 0.5 ns deep for a handful of registers and 1 ns for a corrector stage of 110. The script balances each group on the mean arrival of the group at the 80th percentile of all groups. An earlier group is delayed by a short chain of small buffers ahead of its gate, or ahead of its tap for the free registers, and never below a gate. The few deepest groups set the insertion delay, which stays under the 2.7 ns limit, and the skew over every register, gated or not, stays under 0.6 ns. The SRAM clocks lead the register mean by about 0.1 ns as before.
+
+Enable budget
+~~~~~~~~~~~~~
+
+A gate's clock pin is ahead of its registers' clock by the gate's delay and the tree below it, 0.5 to 1 ns for the band gates and about 1.5 ns for the two central gates. The enable is launched by a register of the same clock, so it has the period less that lead, the uncertainty and the latch's setup (about 0.65 ns at the slow corner): (8.695 - 0.26 - 1.0) / 1.05 - 0.65 = 6.4 ns for a band gate and 5.9 ns for a central one. Most enables come straight from a valid flag or a grant. The slowest are the histogram's operation (the engine's grant through the slot arbitration, the same logic that drives the histogram macro's enable) and the register file's gate from the core reset's synchronizer, whose fanout tree reaches every reset flip-flop. The repair after the tree closes both (Verification of the layout, run R62). ``hit_valid`` enters the input gate from the west port, with the gate's clock latency added to the port's 3.5 ns budget.
+
+Test
+~~~~
+
+Every new gate's test enable is ``scan_en`` alone. In shift every gate is open, so every register of the function stays on a chain. In capture the gates follow their enables, so the enable logic is exercised and observed like any other logic, which a test enable that includes ``test_mode`` would hide. The two gates of release 1.3 keep ``test_mode | scan_en``. Shift timing is that of the ``shift`` mode, whose case analysis holds ``scan_en`` at 1. No scan pattern or fault simulation is run for the new netlist. The scan check flushes the chains on the layout's netlist.
+
+Verification of the low-power RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench runs on the patched copy and on the netlist. Every changed piece of RTL has mutants among the configuration's faults, each with an enable that drops a load that the function needs. A gate stuck open changes only power, so an own check counts, on the bench's workload, the cycles in which each gate is open and compares the fraction with the plan's figure (``make check-lp-gating``). A lockstep test drives release 1.3's RTL and the low-power RTL side by side with the same random hits, bus traffic, rebuilds and resets, and compares every output in every cycle (``make lp-lockstep``).

@@ -1,0 +1,34 @@
+# Coypu-HCU low-power build settings
+
+# The speed grade's settings, then what this build changes
+source flow/coypu_hcu_125/setup.tcl
+
+# Sources
+set design(netlist) build/lp/synth/coypu_hcu.v
+
+# Outline and pins, copied from release 1.0's floorplan as in the speed grade
+set floorplan(reference_pins) build/lp/flow/reference_pins.tcl
+
+# Repair
+# The speed grade's removal of repair-buffer chains is left off, so that the
+# repair runs as in release 1.0 and any chain stays in the database.
+set repair(chain_limit) 1000000
+
+# Setup margins, release 1.0's
+set place(setup_margin) 0.1
+set repair(setup_margin) 0.45
+set route(setup_margin) 0.3
+
+# Clock tree
+# The gates whose registers lie in both lane bands stay beside the taps. Every
+# other gate is fed from a gate tap of its band, placed this far east of the
+# trunk's taps.
+set cts(central_gates) {u_datapath.u_clock_gate.* u_regs.u_clock_gate.*}
+set cts(gate_tap_step) 15.0
+
+# Gated registers are balanced on the mean arrival of the group at this
+# quantile, so that the few deepest trees set the insertion delay and the rest
+# are delayed ahead of their gates by short chains of small buffers.
+set cts(balance_quantile) 0.8
+set cts(balance_buffer) sg13g2_buf_2
+set cts(buffer_distance) 200
