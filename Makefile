@@ -216,17 +216,23 @@ report-paths:
 # if any did. RECORD=--record renews runs/signoff.csv from the runs' figures.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 RECORD ?=
-SIGNOFF_LEVELS := release10-signoff eco1-signoff eco2-signoff eco3-signoff grade125-signoff grade125-compare-release13 \
-  own-checks-bad-inputs grade125-bad-inputs
-
-.PHONY: release10-signoff
+# Every level's sign-off in two chains side by side, then the comparisons and bad inputs
+# The release chain builds releases 1.0 to 1.3 in turn, since each ECO starts from
+# the one before. The speed grade and the low-power build share only release
+# 1.0's floorplan, which is built first, and run in a chain of their own.
+SIGNOFF_RELEASES := release10-signoff eco1-signoff eco2-signoff eco3-signoff
+SIGNOFF_LEVELS := grade125-signoff lp-signoff
+SIGNOFF_AFTER := grade125-compare-release13 lp-compare-release13 own-checks-bad-inputs grade125-bad-inputs lp-bad-inputs
 
 signoff:
-	status=0 ; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: make $$level" ; \
-	  $(MAKE) --no-print-directory $$level || { status=1 ; echo "signoff: $$level failed" ; } ; \
-	done ; \
+	$(MAKE) --no-print-directory $(FLOORPLAN_DB)
+	run_chain() { status=0 ; for level in "$$@"; do echo "signoff: make $$level" ; \
+	  $(MAKE) --no-print-directory $$level || { status=1 ; echo "signoff: $$level failed" ; } ; done ; return $$status ; } ; \
+	run_chain $(SIGNOFF_RELEASES) > $(BUILD)/signoff_releases.log 2>&1 & releases=$$! ; \
+	run_chain $(SIGNOFF_LEVELS) > $(BUILD)/signoff_levels.log 2>&1 & levels=$$! ; \
+	status=0 ; wait $$releases || status=1 ; wait $$levels || status=1 ; \
+	grep -h "^signoff: \|SIGNOFF " $(BUILD)/signoff_releases.log $(BUILD)/signoff_levels.log ; \
+	run_chain $(SIGNOFF_AFTER) || status=1 ; \
 	exit $$status
 
 # Release 1.0, rebuilt and signed off as released
@@ -269,6 +275,10 @@ ci:
 	$(MAKE) --no-print-directory check-grade125-proofs
 	$(MAKE) --no-print-directory grade125-flow-ci
 	$(MAKE) --no-print-directory grade125-early
+	$(MAKE) --no-print-directory lp-bench
+	$(MAKE) --no-print-directory lp-lockstep
+	$(MAKE) --no-print-directory lp-flow-ci
+	$(MAKE) --no-print-directory lp-early
 
 # Placement picture
 picture: $(FLOW)/place.png
@@ -1609,5 +1619,10 @@ lp-bad-inputs: | $(LP_DESIGN)
 	  env THREADS=$(CHECK_THREADS) openroad -no_init -threads $(CHECK_THREADS) -exit -python flow/scripts/floorplan_check.py \
 	  --db $(LP_BAD)/moved_pin.odb --floorplan $(LP_FLOW)/2_1_floorplan.odb --setup flow/coypu_hcu_lp/setup.tcl \
 	  --reference $(FLOORPLAN_DB)
+	$(CHECK_ODB_PYTHON) tests/cases/checks/empty_gate.py $(LP_CTS_DB) $(LP_BAD)/empty_gate.odb u_datapath.u_lane0.u_read_gate.u_cell
+	$(EXPECT_FAILURE) --name "clock tree with a gate that drives no register" --says "no register behind the gate" \
+	  --log $(LP_BAD)/empty_gate.log -- \
+	  env CHECK_CORNER=slow CLOCK_DB=$(LP_BAD)/empty_gate.odb CHECK_REPORT=$(LP_BAD)/empty_gate.rpt $(CHECK_OPENROAD) \
+	  flow/checks/clock.tcl
 	bash tests/cases/lockstep/run_bad_input.sh $(LP_BAD)/lockstep
 	sh tests/cases/power/run_bad_inputs.sh $(BUILD)/signoff/eco3 $(LP_BAD)/power

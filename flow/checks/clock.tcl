@@ -127,6 +127,61 @@ foreach clock [all_clocks] {
   }
 }
 
+# Measure each clock gate and the registers behind it
+# A gate's clock pin is a sink of the tree above it and the root of its own, so
+# it is listed with its lead over its registers rather than counted in the skew,
+# which already holds every register behind it.
+proc registers_behind { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if { $output == "NULL" } {
+      set output [$inst findITerm Y]
+    }
+    if { $output != "NULL" && [$output getNet] != "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      lappend pins {*}[registers_behind [$output getNet]]
+    } elseif { $output == "NULL" } {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr gates
+  set name [$inst getName]
+  set gclk [[$inst findITerm GCLK] getNet]
+  set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  if { $gate_arrival eq "" } {
+    miss "$name: no clock reaches the gate"
+    continue
+  }
+  set behind [expr { $gclk == "NULL" ? {} : [registers_behind $gclk] }]
+  if { [llength $behind] == 0 } {
+    miss "$name: no register behind the gate"
+    continue
+  }
+  set arrivals [lmap pin $behind { get_property [get_pins $pin] arrival_max_rise }]
+  if { [lsearch -exact $arrivals ""] >= 0 } {
+    miss "$name: a register behind the gate has no clock arrival"
+    continue
+  }
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  puts $report [format "gate %s: clock pin %.3f ns, %d registers behind it at %.3f to %.3f ns, lead %.3f ns" \
+    $name $gate_arrival [llength $behind] $first $last [expr { $first - $gate_arrival }]]
+}
+puts $report "clock gates: $gates, each with its registers counted in its clock's skew above"
+puts "clock: $gates clock gates measured"
+
 # Find clock pins that no clock reaches
 # Spare flip-flops (CLOCK_SPARES, name patterns separated by spaces) have their
 # clock tied low and must not be on the tree.
