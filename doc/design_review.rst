@@ -432,3 +432,128 @@ The plan for the speed grade (design plan, Speed grade, 125 MHz) was reviewed fr
      - minor
      - Reworded: no lane stage is added or moved.
      - ``bench_latency_cycles`` goal
+
+Low-power build
+---------------
+
+The plan for the low-power build (design plan, Low-power build) was reviewed from the requirements, the build's limits and the plan alone, after the first tree trial of run R62 and before its routed layout. No RTL, script or report was read. The review found the gate plan and the choice of ``scan_en`` as the new gates' test enable sound, and it found the power arithmetic reproducible from the plan's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Nothing proves that each gated register holds release 1.3's value in every cycle. The lockstep test is random and compares outputs only.
+     - serious
+     - Not proved. The lockstep test compares every output in every cycle against release 1.3's RTL over rebuilds, table accesses and every kind of reset, and each gate has a mutant that the bench catches. A formal comparison of the two RTL versions is an open point.
+     - ``make lp-lockstep``; the configuration's 33 faults
+   * - L2
+     - If ``out_data`` had no reset, a core reset with ``out_valid`` set would leave stale data on the outputs while ``out_valid`` is low, since the output gate stays closed.
+     - serious
+     - ``out_data`` keeps its asynchronous reset to zero on the gated clock, so a reset clears it without a clock edge. The plan now says so for every new flip-flop.
+     - Bench assertion ``out*_zero``; lockstep resets in transfers; ``check-reset`` (four-state)
+   * - L3
+     - The macro word gates rest on the macros' read data holding through a write, a deselected cycle and test mode, which the plan did not cite.
+     - major
+     - The kit's one-port model updates its read data only on an edge with both enables and a read, and the bench's two-port model likewise. The wrappers drive the read enable only for a read outside test mode.
+     - Lockstep test (bank swaps and coefficient writes with hits); faults ``lane_bank1_read_bank0_write``, ``lane_bank0_read_writes``
+   * - L4
+     - The fabric slave's read data is gated closed after ``hresetn`` and has no reset.
+     - major
+     - The read data keeps its asynchronous reset, and ``read_held`` resets to zero, so after a fabric reset the data is zero as in release 1.3.
+     - Lockstep fabric resets (alone and with the core's, during transfers); fault ``ahb_read_gate_no_held``
+   * - L5
+     - Reset, domain and chain of the new flags were not given.
+     - major
+     - Nine new flip-flops, each reset to zero, each on its unit's clock and on a scan chain. The plan lists them.
+     - ``check-scan``; ``check-reset``
+   * - L6
+     - The enable budget left out the launching register's clock-to-output, and the band gates' lead of the largest groups is over 1 ns.
+     - major
+     - Budgets corrected to 5.9 and 5.5 ns with a lead of 1.1 and 1.5 ns. The worst gate enables are reported from the routed layout.
+     - Sign-off's slack check; R62's reports
+   * - L7
+     - Skew between differently gated groups and the hold repair that it costs were not estimated.
+     - major
+     - The own clock check measures skew over every register, gated or not, and lists each gate with its registers. The run record gives the hold buffers against release 1.3.
+     - ``check-clock``; sign-off's hold check; R62's record
+   * - L8
+     - The east outputs are now behind a gate, and insertion per group and the SRAM lead against their capture groups were not given.
+     - major
+     - The output slack and the insertion of the latest group are reported from the layout. The SRAM lead stays defined against the register mean.
+     - Sign-off's port budgets; ``check-clock`` (insertion and SRAM lead)
+   * - L9
+     - With ``scan_en`` alone, the fall of ``scan_en`` at every gate's test enable before the capture edge is not timed, and no fault coverage is measured.
+     - major
+     - Not timed by sign-off, which has no capture mode. The integration notes give the tester's rule: ``scan_en`` settles a whole shift period before the capture edge. No patterns or fault simulation exist for the new netlist, which is listed as open.
+     - Integration notes, Release 1.5
+   * - L10
+     - Both ends of the bus crossing are now behind gates, and the crossing check might not recognize the structure.
+     - major
+     - The crossing check runs on the layout's netlist as for every release.
+     - Sign-off's ``crossings`` check
+   * - L11
+     - The saving estimate also removes the data-switching power of the gated groups, and the output gate opens in up to 0.34 of the cycles.
+     - minor
+     - The estimate stays an estimate, and the plan gives sign-off's figure from the layout beside it.
+     - Sign-off's ``power_mw`` goal
+   * - L12
+     - How the gated clocks' activity reaches the power figure was not stated.
+     - major
+     - Sign-off simulates the final netlist, so each gated net carries its own activity. The gating check measures each gate's open fraction on the RTL, and it fails on a gate stuck open.
+     - ``make check-lp-gating`` and its bad input
+   * - L13
+     - Power at other loads and idle power were not given.
+     - major
+     - An idle estimate is given in the run record and the integration notes. Power at 75 % and 100 % load is not measured, which is listed as open.
+     - R62's record
+   * - L14
+     - "A gate stuck open changes only power" holds only where release 1.3's register loaded in every cycle.
+     - minor
+     - Reworded: the bridge's and the fabric slave's gates replace a load enable, so stuck open they change the function.
+     - Faults ``bridge_access_gate_finish``, ``ahb_data_gate_address_phase``
+   * - L15
+     - Each gate needs a named mutant, and the lockstep and gating checks must be seen to fail.
+     - major
+     - 33 faults cover every gate and every new flag. Both checks have bad inputs.
+     - ``make lp-bad-inputs``; the configuration's faults
+   * - L16
+     - Outline and pins are judged by area only.
+     - major
+     - The floorplan copies release 1.0's die, core and every pin shape, and the pins are compared with release 1.3's abstract.
+     - ``make lp-compare-release13``; ``make lp-floorplan-check``
+   * - L17
+     - The correlation targets and stage margins were not measured again on the new tree.
+     - minor
+     - Both are measured on the build's layout with their own records.
+     - ``check-correlation``, ``check-margin`` in ``make lp-own-checks``
+   * - L18
+     - The gate count did not add up.
+     - minor
+     - 51 new gates and 53 in all.
+     - ``make check-lp-gating`` (every gate of the design in its table)
+   * - L19
+     - The release 1.3 tree's cell count did not add up, and some lane flip-flops stay on the free clock.
+     - minor
+     - The ``hclk`` tree's nine balancing loads were left out of the text. The valid flags and counters stay on the free clock, as the plan says.
+     - ``runs/lp_power_release13.rst``
+   * - L20
+     - The bridge's gates, the gated ``hclk`` trees and what each gate drives were not described.
+     - minor
+     - Described in the plan. Every clock-path pin, the gates' included, is covered by the clock check's list of gates.
+     - ``check-clock``
+   * - L21
+     - Taps and balancing chains cluster near the trunk and switch in every cycle.
+     - minor
+     - Static drop is judged on the build's activity. A load step after idle is not analysed.
+     - Sign-off's ``ir`` check
+   * - L22
+     - The build cannot replace release 1.4 at 125 MHz, the ID is release 1.3's, and test integration changes.
+     - major
+     - The plan now says 115 MHz. The integration notes give the chains, the test enables and the power in each mode.
+     - Integration notes, Release 1.5

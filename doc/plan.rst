@@ -783,7 +783,7 @@ Run R56 was built with these margins from an empty build folder. Its routed layo
 Low-power build
 ---------------
 
-Release 1.5 is release 1.3's function at 115 MHz with clock gates planned from the workload's activity. It is a level of its own, ``coypu_hcu_lp``, implemented from synthesis to GDS on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.4. Its limits are release 1.0's with a ceiling of 30.5 mW on the workload's power, 85 % of release 1.3's 35.90 mW (run R47). The sources are release 1.3's patched copy with the low-power patch ``lp/rtl.patch``, which make applies to a copy under ``build/lp/src``. No speed-grade patch is stacked under it, since at 8.695 ns every gate's enable meets its budget from release 1.3's logic (Enable budget). Registers, ports, ``ID``, wait states, the hit-to-output latency of 10 cycles and the corrector's stages are release 1.3's.
+Release 1.5 is release 1.3's function at 115 MHz with clock gates planned from the workload's activity. It is a level of its own, ``coypu_hcu_lp``, implemented from synthesis to GDS on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3, and of release 1.4 where 115 MHz is enough. Its limits are release 1.0's with a ceiling of 30.5 mW on the workload's power, 85 % of release 1.3's 35.90 mW (run R47). The sources are release 1.3's patched copy with the low-power patch ``lp/rtl.patch``, which make applies to a copy under ``build/lp/src``. No speed-grade patch is stacked under it, since at 8.695 ns every gate's enable meets its budget from release 1.3's logic (Enable budget). Registers, ports, ``ID``, wait states, the hit-to-output latency of 10 cycles and the corrector's stages are release 1.3's.
 
 Power of release 1.3
 ~~~~~~~~~~~~~~~~~~~~
@@ -795,7 +795,7 @@ The breakdown below is sign-off's workload power of release 1.3 (run R47, typica
 
    * - Part
      - mW
-   * - clock tree, 919 cells (741 buffers and 146 balancing loads on ``clk``, 23 buffers on ``hclk``)
+   * - clock tree, 919 cells (741 buffers and 146 balancing loads on ``clk``, 23 buffers and 9 balancing loads on ``hclk``) and two gates
      - 14.68
    * - registers of both lanes (2,122 flip-flops, every one on the free clock)
      - 13.62
@@ -808,7 +808,7 @@ The breakdown below is sign-off's workload power of release 1.3 (run R47, typica
    * - total
      - 35.90
 
-Of the tree's power, 10.9 mW is drawn in levels 13 to 15, which drive 3,010 of the 3,121 ``clk`` pins, and the 155 balancing loads draw 0.83 mW. The tree is 16 levels deep. Its two gates sit at level 6, and every register of both lanes is clocked in every cycle.
+Of the tree's power, 10.9 mW is drawn in levels 13 to 15, which drive 3,010 of the 3,121 ``clk`` pins, and the 155 balancing loads of both clocks draw 0.83 mW. The tree is 16 levels deep. Its two gates sit at level 6, and every register of both lanes is clocked in every cycle.
 
 The registers that a gate can serve load only when a hit, a table access or a bus transfer is in flight. Sign-off's activity of R47 gives each group's valid or start flag as the fraction of core cycles in which the group takes a new value.
 
@@ -900,19 +900,19 @@ Each register group above gets a clock gate behind the ``hcu_clock_gate`` wrappe
      - ``held_address`` and ``held_write``, ``held_write_data``, the read data
      - ``transfer_start``, the capture state, and a read's completion or the new ``read_held`` flag of the cycle after it
 
-The rebuild engine's and the register file's gates stay as in release 1.3. Each lane has 23 gates, the bridge two and the fabric slave three, 51 in all with the two of release 1.3. A gate saves what its registers draw in the cycles in which it is closed, and the leaf buffers of the tree below it. From the R47 figures the registers behind the new gates draw 13.9 mW, and at the fractions above about 11.6 mW of that is saved. The leaf levels of the tree draw 10.9 mW, and about two thirds of their pins are behind a new gate, so about 5 mW more is saved there. The gate taps, the gates and the balancing chains ahead of the gates (Clock tree for the gates) add back about 1 to 2 mW. The expected workload power is therefore about 20 to 21 mW, against 30.5 mW. The rest of the breakdown holds nothing of that size: the logic's 4.4 mW follows the hits, and the SRAMs' 1.2 mW is drawn only on an access.
+The rebuild engine's and the register file's gates stay as in release 1.3. Each lane has 23 new gates, the bridge two and the fabric slave three, 51 new gates and 53 in all. Nine flip-flops are added, each with a reset to 0: the three read flags of each lane, the histogram's read flag of each lane and ``read_held``. Like every other flip-flop of the function they are swapped for scan flip-flops and stitched into the chains. A gate saves what its registers draw in the cycles in which it is closed, and the leaf buffers of the tree below it. From the R47 figures the registers behind the new gates draw 13.9 mW, and at the fractions above about 11.6 mW of that is saved. The leaf levels of the tree draw 10.9 mW, and about two thirds of their pins are behind a new gate, so about 5 mW more is saved there. The gate taps, the gates and the balancing chains ahead of the gates (Clock tree for the gates) add back about 1 to 2 mW. The expected workload power is therefore about 20 to 21 mW, against 30.5 mW. The rest of the breakdown holds nothing of that size: the logic's 4.4 mW follows the hits, and the SRAMs' 1.2 mW is drawn only on an access.
 
 Clock tree for the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk runs from the southwest pin to taps on either side of the center line, as in release 1.0. The rebuild engine's and the register file's gates clock registers of both lane bands, so they stay beside the taps with a tap of their own in each band. Every other gate clocks one group in one band and stays where placement put it, beside its registers. It is fed by a gate tap of its band, a buffer next to the trunk's taps whose tree reaches only the gates, so that a gate is a sink of the first tree below the trunk and the root of its registers' own tree (``flow/coypu_hcu_lp/clock.tcl``). A gated branch then has the gate tap's tree, the gate and its own tree of one to three levels, against the sixteen levels of release 1.3.
 
-A gate's own tree is 0.5 ns deep for a handful of registers and 1 ns for a corrector stage of 110. The script balances each group on the mean arrival of the group at the 80th percentile of all groups. An earlier group is delayed by a short chain of small buffers ahead of its gate, or ahead of its tap for the free registers, and never below a gate. The few deepest groups set the insertion delay, which stays under the 2.7 ns limit, and the skew over every register, gated or not, stays under 0.6 ns. The SRAM clocks lead the register mean by about 0.1 ns as before.
+A gate's own tree is 0.5 ns deep for a handful of registers and 1 ns for a corrector stage of 110. The script balances each group on the mean arrival of the group at the 80th percentile of all groups. An earlier group is delayed by a short chain of small buffers ahead of its gate, or ahead of its tap for the free registers, and never below a gate. The few deepest groups set the insertion delay, which stays under the 2.7 ns limit, and the skew over every register, gated or not, stays under 0.6 ns. The SRAM clocks lead the register mean by about 0.1 ns as before. The bridge's two gates feed registers in the north band and hang on the north gate tap. On ``hclk`` the fabric slave's three gates are sinks of the ``hclk`` tree, each with a tree of its own below it, and ``hclk`` is not balanced further, since its paths have over 3 ns to spare.
 
 Enable budget
 ~~~~~~~~~~~~~
 
-A gate's clock pin is ahead of its registers' clock by the gate's delay and the tree below it, 0.5 to 1 ns for the band gates and about 1.5 ns for the two central gates. The enable is launched by a register of the same clock, so it has the period less that lead, the uncertainty and the latch's setup (about 0.65 ns at the slow corner): (8.695 - 0.26 - 1.0) / 1.05 - 0.65 = 6.4 ns for a band gate and 5.9 ns for a central one. Most enables come straight from a valid flag or a grant. The slowest are the histogram's operation (the engine's grant through the slot arbitration, the same logic that drives the histogram macro's enable) and the register file's gate from the core reset's synchronizer, whose fanout tree reaches every reset flip-flop. The repair after the tree closes both (Verification of the layout, run R62). ``hit_valid`` enters the input gate from the west port, with the gate's clock latency added to the port's 3.5 ns budget.
+A gate's clock pin is ahead of its registers' clock by the gate's delay and the tree below it, 0.5 to 1.1 ns for the band gates and about 1.5 ns for the two central gates. The enable is launched by a register of the same clock, so it has the period less that lead, the uncertainty, the launching register's clock-to-output (about 0.5 ns) and the latch's setup (about 0.65 ns at the slow corner): (8.695 - 0.26 - 1.1 - 0.5) / 1.05 - 0.65 = 5.9 ns for a band gate and (8.695 - 0.26 - 1.5 - 0.5) / 1.05 - 0.65 = 5.5 ns for a central one. Most enables come straight from a valid flag or a grant. The slowest are the histogram's operation (the engine's grant through the slot arbitration, the same logic that drives the histogram macro's enable) and the register file's gate from the core reset's synchronizer, whose fanout tree reaches every reset flip-flop. The repair after the tree closes both (run R62, Layout of the low-power build). ``hit_valid`` enters the input gate from the west port. Its budget counts from the ideal clock edge, and the gate's clock pin is about 1.7 ns later, so the port path has the period less 3.5 ns plus that latency.
 
 Test
 ~~~~
@@ -922,4 +922,4 @@ Every new gate's test enable is ``scan_en`` alone. In shift every gate is open, 
 Verification of the low-power RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked bench runs on the patched copy and on the netlist. Every changed piece of RTL has mutants among the configuration's faults, each with an enable that drops a load that the function needs. A gate stuck open changes only power, so an own check counts, on the bench's workload, the cycles in which each gate is open and compares the fraction with the plan's figure (``make check-lp-gating``). A lockstep test drives release 1.3's RTL and the low-power RTL side by side with the same random hits, bus traffic, rebuilds and resets, and compares every output in every cycle (``make lp-lockstep``).
+The locked bench runs on the patched copy and on the netlist. Every changed piece of RTL has mutants among the configuration's faults, each with an enable that drops a load that the function needs. A gate of a lane, the histogram or the window that is stuck open loads in every cycle, as release 1.3's register did, so it changes only power, and an own check counts, on the bench's workload, the cycles in which each gate is open and compares the fraction with the plan's figure (``make check-lp-gating``). The bridge's and the fabric slave's gates take the place of a load enable, so one of them stuck open changes the function, and the bench catches it. A lockstep test drives release 1.3's RTL and the low-power RTL side by side with the same random hits, bus traffic, rebuilds and resets, and compares every output in every cycle (``make lp-lockstep``).

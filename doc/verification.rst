@@ -144,6 +144,39 @@ Mutants of every changed piece of RTL are faults of the speed grade's configurat
 
 The memories are free inputs in the ``offset`` task. The register-file hold proof runs on the speed grade's copy too (``make check-grade125-hold``), and with the interrupt level on the free clock it shows that no other register of the file needs the clock in a cycle without a write, the end of a rebuild, a timeout or a reset. ``make bad-input-grade125`` shows the floorplan check failing on a pin moved by 4.8 um and the hold proof failing on the freeze bit loaded without a write.
 
+Release 1.5
+-----------
+
+The low-power build is judged by release 1.3's bench unchanged, at its default period, on its own patched copy under ``build/lp/src``. The twelve runs pass on the RTL, and sign-off runs them on the final netlist too.
+
+Mutants of every changed piece of RTL are faults of the build's configuration (``tests/cases/lp/``), 33 in all, each caught by the bench: every new gate opened a stage early or late or by the wrong flag, the output data gate without ``out_valid``, the fabric slave's read data gate without ``read_held`` and with that flag set by the wrong event, each macro word's read flag taken from the wrong macro, set by a write or by hits only, the histogram's access gate without clears, and the bridge's response gate without timeouts. Some mutants only add loads, and these are not kept, because they change power and not function: a read flag without its write or ``test_mode`` term (a macro's read data holds through a write and in test mode, since the wrapper drives the read enable only for a read outside test mode), and a new flag flip-flop without its reset (a flag wrongly high gives one load of the value that the register already holds). A gate stuck open changes only power, and the gating check below catches it.
+
+The lockstep test (``make lp-lockstep``, ``flow/checks/lockstep.py``) builds renamed copies of release 1.3's RTL and the low-power RTL, drives both from one bench with the same inputs and compares every output on both edges of both clocks, from the first ``clk`` edge of the power-on reset. The bench (``flow/checks/lockstep_tb.sv``) runs ``clk`` at 8.695 ns and ``hclk`` at 20 ns with a sweeping phase. It sends random hits on both lanes in phases of idle, bursts, 75 %, 100 % and random load, and random data on the hit inputs in idle cycles. A bus master follows AHB-Lite with register and table reads and writes, bursts with BUSY cycles, erroneous transfers and rebuilds, and ``rst_n``, ``hresetn`` or both are asserted at random moments, during transfers and during rebuilds. A run fails on a mismatch, an unknown value, a bench error or coverage below its goals.
+
+.. list-table:: Lockstep run of 200,000 core cycles, seed 1 (Verilator)
+   :header-rows: 1
+
+   * - Count
+     - Value
+     - Goal
+   * - hits out, lane 0 and lane 1
+     - 82,003 and 88,294
+     - 40,000 each
+   * - bus reads, writes and error responses
+     - 3,294, 1,773 and 697
+     - 1,500, 1,500 and 300
+   * - rebuilds completed
+     - 14
+     - 4
+   * - resets of the core, of the fabric and of both
+     - 4, 4 and 3
+     - 2 each
+   * - resets during a transfer and during a rebuild
+     - 9 and 4
+     - 2 and 1
+
+The run compared 573,896 edges with every output equal, in 29 s. Runs of 1,000,000 cycles with seeds 2 to 5 passed too, and Icarus, which shows unknown values, passed 200,000 cycles. Verilator has two states, so its runs start the registers at random values instead. The test holds ``scan_en`` and ``test_mode`` low, so the gates' test enables are not compared, and internal state that differs without reaching an output within the run is not seen. ``tests/cases/lockstep/run_bad_input.sh`` shows it failing on three one-line mutants of release 1.3 (the read stage loaded on the wrong valid, the output data not masked, the output data without reset), on a run too short for its goals and on a missing folder.
+
 Own checks
 ----------
 

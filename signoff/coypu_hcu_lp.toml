@@ -175,3 +175,136 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after global placement"
+
+# Mutants of the low-power build's clock gates and read flags, each caught by a bench run on the patched copy
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_in_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_read_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_fetch_gate_in_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_bank0_gate_bank1_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_bank1_read_bank0_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_coefficient_read_hits_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_table_read_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_table_data_gate_read_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_bank1_gate_bank0_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_coefficient_gate_bank0_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_table_fetch_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_lane_bank0_read_writes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_access_gate_no_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_fetch_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_word_gate_read_edge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_access_read_no_halve.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_newer_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_older_gate_fetch_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_hist_copy_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_window_check_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_window_out_gate_no_out_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_corrector_select_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_corrector_square_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_corrector_slope_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_corrector_linear_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_corrector_walk_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_corrector_result_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_bridge_access_gate_finish.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_bridge_response_gate_no_timeout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_ahb_read_gate_no_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_ahb_address_gate_writes_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_ahb_data_gate_address_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/lp/mutant_ahb_read_held_on_start.patch"
+fails = "bench"
