@@ -1605,6 +1605,15 @@ lp-lockstep: | $(ECO3_DESIGN) $(LP_DESIGN)
 	$(PYTHON) flow/checks/lockstep.py --reference $(ECO3_SRC)/rtl --design $(LP_SRC)/rtl --cycles $(LP_LOCKSTEP_CYCLES) \
 	  --threads $(CHECK_THREADS) --out $(LP_CHECKS)/lockstep | tee $(LP_CHECKS)/logs/lockstep.log
 
+# Clock gate activity on the bench's workload
+# The copy must exist, but its date is not compared, so that a mutant planted in
+# it is run as it stands.
+.PHONY: check-lp-gating
+check-lp-gating: | $(LP_DESIGN)
+	@mkdir -p $(LP_CHECKS)/logs
+	$(PYTHON) flow/checks/gating.py --design $(LP_DESIGN) --limits flow/checks/gating_limits.tsv --threads $(CHECK_THREADS) \
+	  --out $(LP_CHECKS)/gating | tee $(LP_CHECKS)/logs/gating.log
+
 # Bad inputs of the build's own checks
 # The checks that the build shares with release 1.0 are shown failing by make
 # own-checks-bad-inputs on release 1.0's data, and are not run again here on this
@@ -1625,4 +1634,5 @@ lp-bad-inputs: | $(LP_DESIGN)
 	  env CHECK_CORNER=slow CLOCK_DB=$(LP_BAD)/empty_gate.odb CHECK_REPORT=$(LP_BAD)/empty_gate.rpt $(CHECK_OPENROAD) \
 	  flow/checks/clock.tcl
 	bash tests/cases/lockstep/run_bad_input.sh $(LP_BAD)/lockstep
+	THREADS=$(CHECK_THREADS) bash tests/cases/lp/run_gating_bad_inputs.sh
 	sh tests/cases/power/run_bad_inputs.sh $(BUILD)/signoff/eco3 $(LP_BAD)/power

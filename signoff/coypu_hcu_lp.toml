@@ -308,3 +308,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/lp/mutant_ahb_read_held_on_start.patch"
 fails = "bench"
+
+# A gate held open changes only power, so the gating check catches it
+[[fault]]
+patch = "tests/cases/lp/mutant_gate_stuck_open.patch"
+command = "make check-lp-gating"
+says = "gating: FAIL gate u_datapath.u_lane0.u_corrector.u_slope_gate enabled 1.0000"
