@@ -1594,6 +1594,26 @@ lp-power:
 	  --out $(LP_POWER)/release13.rst --title "Release 1.3 workload power"
 	$(PYTHON) flow/scripts/power_breakdown.py --signoff $(BUILD)/signoff/lp --tree $(LP_POWER)/lp_tree.tsv \
 	  --out $(LP_POWER)/lp.rst --title "Release 1.5 workload power"
+	$(MAKE) --no-print-directory lp-idle-power IDLE_LEVEL=eco3 IDLE_SOURCE=$(ECO3_DESIGN) IDLE_SYNTH_LOG=$(LOGS)/1_synth.log \
+	  IDLE_REGISTERS="--register spare_g28_flop_0=u_regs.hist_freeze"
+	$(MAKE) --no-print-directory lp-idle-power IDLE_LEVEL=lp IDLE_SOURCE=$(LP_DESIGN) IDLE_SYNTH_LOG=$(LP_LOGS)/1_synth.log
+
+# Idle power estimate of a sign-off run's layout, with the register state of an idle RTL run
+# Release 1.3's freeze register was taken from a spare by its ECO, so its name
+# is given to the state mapping.
+IDLE_RUN = $(BUILD)/signoff/$(IDLE_LEVEL)
+IDLE_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(sort $(wildcard $(IDLE_RUN)/power/macro*.lib))
+
+.PHONY: lp-idle-power
+lp-idle-power:
+	@mkdir -p $(LP_POWER)/idle_$(IDLE_LEVEL)
+	$(PYTHON) flow/scripts/idle_state.py --design $(IDLE_SOURCE) --netlist $(IDLE_RUN)/layout/final.v \
+	  --liberty $(IDLE_LIBS) --synth-log $(IDLE_SYNTH_LOG) $(IDLE_REGISTERS) --threads $(CHECK_THREADS) \
+	  --work $(LP_POWER)/idle_$(IDLE_LEVEL) --out $(LP_POWER)/idle_$(IDLE_LEVEL)/duty.tcl | tee $(LP_POWER)/idle_$(IDLE_LEVEL).log
+	IDLE_DB=$(IDLE_RUN)/layout/final.odb IDLE_SPEF=$(IDLE_RUN)/parasitics/typ_1p20V_25C.spef \
+	  IDLE_SDC="$(IDLE_RUN)/power/mode.sdc $(IDLE_RUN)/power/ports.sdc" IDLE_LIBS="$(IDLE_LIBS)" \
+	  IDLE_DUTY=$(LP_POWER)/idle_$(IDLE_LEVEL)/duty.tcl IDLE_OUT=$(LP_POWER)/idle_$(IDLE_LEVEL).tsv \
+	  $(CHECK_OPENROAD) flow/scripts/idle_power.tcl | tee -a $(LP_POWER)/idle_$(IDLE_LEVEL).log
 
 # Lockstep test of release 1.3's RTL against this build's
 # Both patched copies must exist, but their dates are not compared, so that a

@@ -233,6 +233,15 @@ The 125 MHz speed grade (``coypu_hcu_125``) is built by the same flow into ``bui
 
 ``repair_timing`` sometimes strings dozens of ``rebuffer`` cells in a row on a side branch of a net, each driving only the next, and then leaves them. ``grade_remove_buffer_chains`` removes every such chain longer than ``repair(chain_limit)`` after each setup repair and names the buffers to ``remove_buffers``, since that command strips every buffer of the design when it gets no name. Removing a chain joins its end loads to its driver, which can take that net over the fanout limit until the next repair (run R54).
 
+A third level with clock gates
+------------------------------
+
+The low-power build (``coypu_hcu_lp``) is built into ``build/lp`` the same way. Its folder ``flow/coypu_hcu_lp`` holds ``setup.tcl``, which sources the speed grade's settings and sets what differs (its netlist, release 1.0's stage margins, the tree's settings and the chain removal left off), ``stage.tcl``, which runs a stage script of release 1.0 or of the speed grade with this level's settings in place of that level's, and ``clock.tcl``, the one stage script of its own. Floorplan, placement with its spare groups, the repair after the tree and global route are the speed grade's scripts, and every other stage is release 1.0's, so no floorplan, placement, spare or repair script exists a third time. ``clock.tcl`` takes the tree procedures (``add_tree_buffer``, ``split_by_band``, ``tap_of``, ``delay_pin``, ``tap_means`` and the SRAM lead's helpers) from release 1.0's script at run time, so they are not copied. The targets are ``make lp`` and ``lp-synth`` to ``lp-route``, and ``lp-signoff``, which runs the sign-off, the views, their comparison, the own checks and the power breakdown.
+
+The tree script puts the trunk's taps and the two gates of release 1.3 where release 1.0's script does, and adds a gate tap in each lane band that feeds only the band's gates. After the tree is built, every gate's group of registers and every tap's group are measured, and each group that is earlier than the group at ``cts(balance_quantile)`` (0.8) of all groups is delayed ahead of its gate or tap by ``delay_pin``, with ``cts(balance_buffer)`` (``sg13g2_buf_2``).
+
+``make lp-power`` reads the sign-off runs of release 1.3 and of this build and writes their breakdowns (``flow/scripts/power_breakdown.py``, with the tree's levels from ``flow/scripts/clock_levels.tcl``) and an idle estimate of each (``flow/scripts/idle_state.py`` simulates the RTL into an idle state and maps it onto the netlist's registers, and ``flow/scripts/idle_power.tcl`` holds them there in the timer's power analysis).
+
 Known gaps
 ----------
 

@@ -153,6 +153,60 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf $platform(clock_root_buffer) 
   -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Split the tree buffers that drive more sinks than the fanout limit
+# A gated group spread along a lane, such as the coefficient word, gets a root
+# buffer with 16 clusters below it, which the kit's fanout limit of 8 forbids and
+# the ECO's repair cannot mend on a clock net. Each such buffer then drives new
+# buffers, each taking the loads of one part of the spread, in order along x.
+proc split_tree_fanout { limit } {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set parts [expr { ([llength $loads] + $limit - 1) / $limit }]
+    set size [expr { ([llength $loads] + $parts - 1) / $parts }]
+    for { set part 0 } { $part < $parts } { incr part } {
+      set group [lrange $loads [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]]
+      set name [$inst getName]_split_$part
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      set x_sum 0
+      set y_sum 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+    }
+    puts "clocks: [$inst getName] drove [llength $loads] sinks, split into $parts buffers"
+    incr split
+  }
+  puts "clocks: $split tree buffers split for the fanout limit of $limit"
+}
+
+split_tree_fanout $cts(cluster_size)
+
 # Put the taps back beside the trunk
 # The tree builder moves each tree's driver to the middle of its sinks.
 dict for {name spot} $tap_spots {
