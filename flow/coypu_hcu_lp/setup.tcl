@@ -32,3 +32,10 @@ set cts(gate_tap_step) 15.0
 set cts(balance_quantile) 0.8
 set cts(balance_buffer) sg13g2_buf_2
 set cts(buffer_distance) 200
+
+# Global route and ECO
+# The repair leaves 40 % of each slew limit free. With 20 %, run R62's routed
+# layout read 0.60 to 0.70 ns at three SRAM inputs against their 0.6 ns limit,
+# on long nets that the global-route estimate had under 0.48 ns, and the ECO's
+# repair on the routed layout found nothing to mend.
+set route(slew_margin) 40
