@@ -298,42 +298,10 @@ dict for {tap mean} $means {
   }
 }
 
-# Lead the SRAM clock pins by about 0.1 ns, as in release 1.0
-set register_arrivals {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if { ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
-  }
+# Lead the SRAM clock pins, legalize, connect and save, as release 1.0's script does
+# Its last steps are run from its own text, so they are not copied here.
+set lead_start [string first "\n# Lead the SRAM clock pins by about 0.1 ns\n" $released]
+if { $lead_start < 0 } {
+  error "clocks: the SRAM lead step was not found in flow/coypu_hcu/clock.tcl"
 }
-set register_mean [expr { [tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] }]
-set target [expr { $register_mean - $cts(macro_lead) }]
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if { ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-    continue
-  }
-  set name [get_full_name $pin]
-  if { [get_property $pin arrival_max_rise] < $target - $cts(macro_tolerance) } {
-    delay_pin $name $target
-  }
-  while { [get_property $pin arrival_max_rise] > $target + $cts(macro_tolerance) } {
-    set buffer [balancing_buffer [file dirname $name] [file tail $name]]
-    if { $buffer == "NULL" } {
-      break
-    }
-    bypass_buffer $buffer
-    estimate_parasitics -placement
-  }
-  puts [format "clocks: %s at %.3f ns, target %.3f ns" $name [get_property $pin arrival_max_rise] $target]
-}
-
-# Legalize the tree buffers
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Connect the supplies of the tree buffers
-global_connect
-
-flow_report_clocks 4_1_cts
-flow_report_timing 4_1_cts
-flow_save 4_1_cts
+eval [string range $released $lead_start end]
