@@ -205,6 +205,83 @@ proc split_tree_fanout { limit } {
   puts "clocks: $split tree buffers split for the fanout limit of $limit"
 }
 
+# Cluster the sinks of the small gated trees
+# The tree builder leaves a gated group of up to about 100 registers without
+# leaf clusters, so one buffer of its last level can drive sinks 700 um apart,
+# which gave 0.18 to 0.32 ns of slew at their clock pins (run R62). Each such
+# buffer drives new leaf buffers instead, each with at most the cluster size of
+# sinks within the cluster diameter, taken in order along the buffer's longer
+# spread.
+proc cluster_tree_leaves { limit diameter } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr { round($diameter * $dbu) }]
+  set clustered 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match $::cts(flop_masters) [[[$iterm getInst] getMaster] getName]] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    set xs [lmap entry $loads { lindex $entry 1 }]
+    set ys [lmap entry $loads { lindex $entry 2 }]
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $width <= $span && $height <= $span } {
+      continue
+    }
+    set axis [expr { $width >= $height ? 1 : 2 }]
+    set groups {}
+    set group {}
+    foreach entry [lsort -integer -index $axis $loads] {
+      if { [llength $group] > 0 } {
+        set first [lindex $group 0]
+        set along [expr { abs([lindex $entry $axis] - [lindex $first $axis]) }]
+        set across [expr { abs([lindex $entry [expr { 3 - $axis }]] - [lindex $first [expr { 3 - $axis }]]) }]
+        if { [llength $group] >= $limit || $along > $span || $across > $span } {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+      set name [$inst getName]_leaf_$index
+      incr index
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      set x_sum 0
+      set y_sum 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $buffer setLocation [expr { $x_sum / [llength $group] }] [expr { $y_sum / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+    }
+    incr clustered
+  }
+  puts "clocks: $clustered tree buffers with sinks over $diameter um apart drive leaf clusters now"
+}
+
+cluster_tree_leaves $cts(cluster_size) $cts(cluster_diameter)
 split_tree_fanout $cts(cluster_size)
 
 # Put the taps back beside the trunk
