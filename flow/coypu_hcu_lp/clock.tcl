@@ -208,10 +208,10 @@ proc split_tree_fanout { limit } {
 # Cluster the sinks of the small gated trees
 # The tree builder leaves a gated group of up to about 100 registers without
 # leaf clusters, so one buffer of its last level can drive sinks 700 um apart,
-# which gave 0.18 to 0.32 ns of slew at their clock pins (run R62). Each such
-# buffer drives new leaf buffers instead, each with at most the cluster size of
-# sinks within the cluster diameter, taken in order along the buffer's longer
-# spread.
+# or a close group of sinks far from itself, which gave 0.18 to 0.32 ns of slew
+# at their clock pins (runs R62 and R64). Each such buffer drives new leaf
+# buffers instead, each beside at most the cluster size of sinks within the
+# cluster diameter, taken in order along the buffer's longer spread.
 proc cluster_tree_leaves { limit diameter } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -236,7 +236,9 @@ proc cluster_tree_leaves { limit diameter } {
     set ys [lmap entry $loads { lindex $entry 2 }]
     set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
     set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    if { $width <= $span && $height <= $span } {
+    lassign [$inst getLocation] x_buffer y_buffer
+    set away [expr { abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x_buffer) + abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y_buffer) }]
+    if { $width <= $span && $height <= $span && $away <= $span } {
       continue
     }
     set axis [expr { $width >= $height ? 1 : 2 }]
