@@ -29,7 +29,7 @@ set cts(gate_tap_step) 15.0
 # Gated registers are balanced on the mean arrival of the group at this
 # quantile, so that the few deepest trees set the insertion delay and the rest
 # are delayed ahead of their gates by short chains of small buffers.
-set cts(balance_quantile) 0.8
+set cts(balance_quantile) 0.9
 set cts(balance_buffer) sg13g2_buf_2
 set cts(buffer_distance) 200
 
@@ -39,3 +39,8 @@ set cts(buffer_distance) 200
 # on long nets that the global-route estimate had under 0.48 ns, and the ECO's
 # repair on the routed layout found nothing to mend.
 set route(slew_margin) 40
+
+# The SRAM clocks are placed 0.05 ns ahead of the register mean. With release
+# 1.0's 0.1 ns, run R62's extracted layout read leads of 0.221 and 0.206 ns,
+# over the 0.2 ns that the clock check allows.
+set cts(macro_lead) 0.05
