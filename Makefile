@@ -1656,3 +1656,4 @@ lp-bad-inputs: | $(LP_DESIGN)
 	bash tests/cases/lockstep/run_bad_input.sh $(LP_BAD)/lockstep
 	THREADS=$(CHECK_THREADS) bash tests/cases/lp/run_gating_bad_inputs.sh
 	sh tests/cases/power/run_bad_inputs.sh $(BUILD)/signoff/eco3 $(LP_BAD)/power
+	sh tests/cases/power/run_idle_bad_inputs.sh $(BUILD)/signoff/lp $(LP_DESIGN) $(LP_LOGS)/1_synth.log $(LP_BAD)/idle

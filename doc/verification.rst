@@ -190,7 +190,7 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
    * - ``check-outline``
      - starting utilization 52 % and outline ratio 1.3:1
    * - ``check-clock``
-     - insertion delay at most 2.7 ns and skew at most 0.6 ns over every register and macro clock pin at the slow and fast corners, and the SRAM clock lead of at most 0.2 ns
+     - insertion delay at most 2.7 ns and skew at most 0.6 ns over every register and macro clock pin at the slow and fast corners, the registers behind every clock gate included, the SRAM clock lead of at most 0.2 ns, and each clock gate listed with its clock pin and its registers (one that reaches no register fails)
    * - ``check-current``
      - current density of the supply grid against the kit's DC limits, from the sign-off run's grid solution
    * - ``check-topmetal2``
@@ -207,3 +207,7 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
      - a proof on the patched register file that no flip-flop but ``irq_level`` changes in a cycle that release 1.0's clock enable leaves out
    * - ``check-eco3-hold`` (release 1.3)
      - the same proof on release 1.3's patched register file, with ``hist_freeze`` among the flip-flops that must hold
+   * - ``check-lp-gating`` (release 1.5)
+     - on the bench's workload run of the low-power RTL, each clock gate's open fraction within its limit in ``flow/checks/gating_limits.tsv`` (its measured fraction plus 0.05), every gate of the design in the table, and the clocked register-cycles at most 0.19 of those without gating (0.179 measured)
+   * - ``lp-lockstep`` (release 1.5)
+     - release 1.3's RTL and the low-power RTL side by side with the same stimulus, every output equal on every edge

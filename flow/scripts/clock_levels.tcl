@@ -32,7 +32,7 @@ foreach clock $clock_ports {
   if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
     stop "block terminal $clock is missing or has no net"
   }
-  set counts [dict create buffer 0 load 0 gate 0 register 0 macro 0]
+  set counts [dict create buffer 0 load 0 diode 0 gate 0 register 0 macro 0]
   set queue [list [list [$bterm getNet] 0 free]]
   while { [llength $queue] > 0 } {
     lassign [lindex $queue 0] net level gate
@@ -67,6 +67,9 @@ foreach clock $clock_ports {
         }
         lappend rows [list $name $pin $master_name $clock [expr { $level + 1 }] $kind $gate]
         dict incr counts $kind
+      } elseif { $master_name == "sg13g2_antennanp" } {
+        lappend rows [list $name $pin $master_name $clock $level diode $gate]
+        dict incr counts diode
       } elseif { [$master isBlock] } {
         lappend rows [list $name $pin $master_name $clock $level macro $gate]
         dict incr counts macro

@@ -152,7 +152,7 @@ def read_tree(path):
             if len(fields) != len(TREE_COLUMNS):
                 fail(f"{path}:{number_}: {len(fields)} fields, expected {len(TREE_COLUMNS)}")
             row = dict(zip(TREE_COLUMNS, fields))
-            if not row["level"].isdigit() or row["kind"] not in {"buffer", "load", "gate", "register", "macro"}:
+            if not row["level"].isdigit() or row["kind"] not in {"buffer", "load", "diode", "gate", "register", "macro"}:
                 fail(f"{path}:{number_}: bad level or kind in '{line.strip()}'")
             row["level"] = int(row["level"])
             rows.append(row)
