@@ -1427,8 +1427,8 @@ $(LP_STAMPS)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/finish.tcl flow/scripts/stream.py $(LP_LIBRARY) $(LP_SET)
 
 $(LP_STAMPS)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc \
-	  constraints/common.sdc $(LP_SET)
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu_lp/reroute.tcl flow/scripts/spef_islands.py flow/lib/extract.tcl \
+	  flow/scripts/stream.py $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
 
 $(LP_STAMPS)/views.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/views.tcl $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
@@ -1479,8 +1479,10 @@ $(LP_FINISH_GDS): $(LP_STAMPS)/finish.stamp $(LP_ROUTE_DB)
 	LP_STAGE=flow/coypu_hcu/finish.tcl $(LP_RUN) | tee $(LP_LOGS)/6_1_finish.log
 	$(STREAM) --def $(LP_FLOW)/6_1_finish.def --out $@ | tee -a $(LP_LOGS)/6_1_finish.log
 
+# The timing ECO, then a new route of any net whose extraction leaves a pin open
 $(LP_FINAL_GDS): $(LP_STAMPS)/eco.stamp $(LP_FINISH_GDS)
 	LP_STAGE=flow/coypu_hcu/eco.tcl $(LP_RUN) | tee $(LP_LOGS)/6_final.log
+	$(LP_OPENROAD) flow/coypu_hcu_lp/reroute.tcl | tee $(LP_LOGS)/6_final_reroute.log
 	$(STREAM) --def $(LP_FLOW)/6_final.def --out $@ | tee -a $(LP_LOGS)/6_final.log
 
 # The locked bench on the low-power copy, with the lock, run in CI
