@@ -1628,10 +1628,11 @@ lp-lockstep: | $(ECO3_DESIGN) $(LP_DESIGN)
 	  --threads $(CHECK_THREADS) --out $(LP_CHECKS)/lockstep | tee $(LP_CHECKS)/logs/lockstep.log
 
 # Clock gate activity on the bench's workload
-# The copy must exist, but its date is not compared, so that a mutant planted in
-# it is run as it stands.
+# The patched copy must exist and is not remade here, so that a mutant planted in
+# it is run as it stands, even when a document changed since it was made.
 .PHONY: check-lp-gating
-check-lp-gating: | $(LP_DESIGN)
+check-lp-gating:
+	@test -s $(LP_DESIGN) || { echo "check-lp-gating: $(LP_DESIGN) is missing, run make $(LP_DESIGN)"; exit 1; }
 	@mkdir -p $(LP_CHECKS)/logs
 	$(PYTHON) flow/checks/gating.py --design $(LP_DESIGN) --limits flow/checks/gating_limits.tsv --threads $(CHECK_THREADS) \
 	  --out $(LP_CHECKS)/gating | tee $(LP_CHECKS)/logs/gating.log

@@ -238,7 +238,9 @@ A third level with clock gates
 
 The low-power build (``coypu_hcu_lp``) is built into ``build/lp`` the same way. Its folder ``flow/coypu_hcu_lp`` holds ``setup.tcl``, which sources the speed grade's settings and sets what differs (its netlist, release 1.0's stage margins, the tree's settings and the chain removal left off), ``stage.tcl``, which runs a stage script of release 1.0 or of the speed grade with this level's settings in place of that level's, and ``clock.tcl``, the one stage script of its own. Floorplan, placement with its spare groups, the repair after the tree and global route are the speed grade's scripts, and every other stage is release 1.0's, so no floorplan, placement, spare or repair script exists a third time. ``clock.tcl`` takes the tree procedures (``add_tree_buffer``, ``split_by_band``, ``tap_of``, ``delay_pin``, ``tap_means`` and the SRAM lead's helpers) from release 1.0's script at run time, so they are not copied. The targets are ``make lp`` and ``lp-synth`` to ``lp-route``, and ``lp-signoff``, which runs the sign-off, the views, their comparison, the own checks and the power breakdown.
 
-The tree script puts the trunk's taps and the two gates of release 1.3 where release 1.0's script does, and adds a gate tap in each lane band that feeds only the band's gates. After the tree is built, every gate's group of registers and every tap's group are measured, and each group that is earlier than the group at ``cts(balance_quantile)`` (0.8) of all groups is delayed ahead of its gate or tap by ``delay_pin``, with ``cts(balance_buffer)`` (``sg13g2_buf_2``).
+The tree script puts the trunk's taps and the two gates of release 1.3 where release 1.0's script does, adds a gate tap in each lane band that feeds only the band's gates, and a tap of ``hclk`` for its free registers. After the tree builder, the script adds leaf buffers where a tree buffer's sinks lie more than ``cts(cluster_diameter)`` apart or far from it, and splits every tree buffer over the fanout limit. Every gate's group of registers and every tap's group are then measured, and each group that is earlier than the group at ``cts(balance_quantile)`` (0.9) of all groups is delayed ahead of its gate or tap by ``delay_pin``, with ``cts(balance_buffer)`` (``sg13g2_buf_2``). The SRAM lead, legalization and save are release 1.0's steps, run from that script's text.
+
+After release 1.0's timing ECO, ``flow/coypu_hcu_lp/reroute.tcl`` extracts the final layout in a session of its own and lists every net whose extracted network leaves a pin unconnected (``flow/scripts/spef_islands.py``). Such a net is routed again and the layout is extracted and checked once more, and the stage fails if a net is still open. With none, the database is left as the ECO wrote it.
 
 ``make lp-power`` reads the sign-off runs of release 1.3 and of this build and writes their breakdowns (``flow/scripts/power_breakdown.py``, with the tree's levels from ``flow/scripts/clock_levels.tcl``) and an idle estimate of each (``flow/scripts/idle_state.py`` simulates the RTL into an idle state and maps it onto the netlist's registers, and ``flow/scripts/idle_power.tcl`` holds them there in the timer's power analysis).
 

@@ -907,7 +907,7 @@ Clock tree for the gates
 
 The trunk runs from the southwest pin to taps on either side of the center line, as in release 1.0. The rebuild engine's and the register file's gates clock registers of both lane bands, so they stay beside the taps with a tap of their own in each band. Every other gate clocks one group in one band and stays where placement put it, beside its registers. It is fed by a gate tap of its band, a buffer next to the trunk's taps whose tree reaches only the gates, so that a gate is a sink of the first tree below the trunk and the root of its registers' own tree (``flow/coypu_hcu_lp/clock.tcl``). A gated branch then has the gate tap's tree, the gate and its own tree of one to three levels, against the sixteen levels of release 1.3.
 
-A gate's own tree is 0.5 ns deep for a handful of registers and 1 ns for a corrector stage of 110. The script balances each group on the mean arrival of the group at the 80th percentile of all groups. An earlier group is delayed by a short chain of small buffers ahead of its gate, or ahead of its tap for the free registers, and never below a gate. The few deepest groups set the insertion delay, which stays under the 2.7 ns limit, and the skew over every register, gated or not, stays under 0.6 ns. The SRAM clocks lead the register mean by about 0.1 ns as before. The bridge's two gates feed registers in the north band and hang on the north gate tap. On ``hclk`` the fabric slave's three gates are sinks of the ``hclk`` tree, each with a tree of its own below it, and ``hclk`` is not balanced further, since its paths have over 3 ns to spare.
+A gate's own tree is 0.5 ns deep for a handful of registers and 1 ns for a corrector stage of 110. The tree builder gives such a small tree no leaf clusters, so a buffer of its last level can drive sinks 700 um apart, or a close group of sinks far from itself. The script therefore puts a leaf buffer beside every group of at most eight sinks within 60 um, and splits any tree buffer that drives more than eight, the kit's fanout limit. It then balances each group on the mean arrival of the group at the 90th percentile of all groups. An earlier group is delayed by a short chain of small buffers (``sg13g2_buf_2``) ahead of its gate, or ahead of its tap for the free registers, and never below a gate. The few deepest groups set the insertion delay, which stays under the 2.7 ns limit, and the skew over every register, gated or not, stays under 0.6 ns. The SRAM clocks are placed 0.05 ns ahead of the register mean, half of release 1.0's lead, because the extracted layout of run R62 read 0.1 ns more lead than the placement estimate that the script aims on. The bridge's two gates feed registers in the north band and hang on the north gate tap. On ``hclk`` the fabric slave's three gates and a tap for the free registers are the sinks of the ``hclk`` tree, each with a tree of its own below it, and the four groups are balanced on the latest of them.
 
 Enable budget
 ~~~~~~~~~~~~~

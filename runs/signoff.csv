@@ -79,3 +79,19 @@ coypu_hcu_eco3,setup_slack_ns,0.333399
 coypu_hcu_eco3,synth_cells,23931
 coypu_hcu_eco3,timed_endpoints,17978
 coypu_hcu_eco3,wire_length_um,2.11181e+06
+coypu_hcu_lp,bench_lane_hits_per_cycle,1
+coypu_hcu_lp,bench_latency_cycles,10
+coypu_hcu_lp,bench_rebuild_cycles,7638
+coypu_hcu_lp,cell_area_um2,560147
+coypu_hcu_lp,core_area_um2,2.04689e+06
+coypu_hcu_lp,die_area_um2,2.1733e+06
+coypu_hcu_lp,excepted_endpoints,1506
+coypu_hcu_lp,exceptions,17
+coypu_hcu_lp,hold_slack_ns,0.062991
+coypu_hcu_lp,max_delays_ns,8
+coypu_hcu_lp,period_ns,8.695
+coypu_hcu_lp,power_mw,15.5645
+coypu_hcu_lp,setup_slack_ns,0.323726
+coypu_hcu_lp,synth_cells,23702
+coypu_hcu_lp,timed_endpoints,18336
+coypu_hcu_lp,wire_length_um,1.9603e+06

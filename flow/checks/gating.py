@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import os
+import shutil
 import re
 import subprocess
 import sys
@@ -231,6 +232,7 @@ def main():
     # Build the bench with the probe bound into every gate
     # The C++ is compiled at -O0, which builds in about a tenth of the time for a run of seconds.
     objects = os.path.join(args.out, "obj")
+    shutil.rmtree(objects, ignore_errors=True)
     run(["verilator", "--binary", "--timing", "-j", args.threads, "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-UNOPTFLAT", "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--top-module", bench_top, "-Mdir", objects,
          "-o", "bench", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
