@@ -454,3 +454,66 @@ The pin comparison against release 1.3's abstract (run R56, ``make grade125-comp
      - 0.097 % (1.16 mV)
 
 The clock-to-output figures are the largest entries of the tables over the output load, as the Liberty models give them. The hit inputs' capacitance fell because the input registers are no longer pulled to the west pins, so each port drives only its buffer beside the pin. The hold constraints of the hit inputs are those of release 1.3 within 10 ps, so a chip that meets them for release 1.3 meets them for release 1.4. The outside budgets are release 1.0's (3.5 ns for the hit inputs, 3.9 ns for the outputs from the clock pin, 9 ns each way for the AHB ports), so the chip keeps the same share of each path, now in an 8.0 ns period. The power rises with the clock: 8.2 % more than release 1.3 on the same workload, whose clock is 8.7 % faster. The speed grade has its own 45 spare groups, placed by its flow, and a metal-only fix on it must take its spares from its own layout.
+
+Release 1.5, the low-power build
+--------------------------------
+
+Release 1.5 is release 1.3's function at 115 MHz with 51 more clock gates, laid out anew on release 1.0's outline (see the design plan, Low-power build). Die, pins, pin order, layers and supply straps are release 1.0's, so it takes the place of releases 1.0 to 1.3 in the chip, and of release 1.4 where 115 MHz is enough. The floorplan, pin and layer notes above apply unchanged. Every cell is placed anew, so the clock tree, the port timing, the scan chains and the spare cells differ, and release 1.3's Liberty models, SPEF, netlist and scan patterns do not apply. ``make lp-signoff`` writes the views into ``build/lp/views/``, with the same files as release 1.0's.
+
+The registers, their reset values, ``ID`` (revision 2), the wait states and the hit-to-output latency are release 1.3's, so software cannot tell release 1.5 from release 1.3 by reading ``ID``. A rebuild takes 7,638 cycles in the bench, as in release 1.3.
+
+The pin comparison against release 1.3's abstract (run R68, the commands of ``make lp-compare-release13`` on R47's release 1.3 views) found 295 LEF pins and 295 block terminals, none differing, and the same size. As in the speed grade, the supply grid has the four VSS vias between Metal5 and TopMetal1 at the coefficient tables' west edge that releases 1.0 to 1.3 lack.
+
+.. list-table:: What differs for the chip, release 1.5 against release 1.3 (views of runs R68 and R47, worst over each group, slow corner unless named)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.5
+   * - ``clk`` clock tree path, Liberty, max (slow)
+     - 2.097 to 2.149 ns
+     - 2.244 to 2.296 ns
+   * - ``hclk`` clock tree path, Liberty, min (slow, typical, fast)
+     - 0.439 to 0.467, 0.283 to 0.305, 0.199 to 0.210 ns
+     - 0.666 to 0.688, 0.428 to 0.442, 0.290 to 0.301 ns
+   * - clock pins, capacitance (slow)
+     - 0.040 to 0.044 pF
+     - 0.044 to 0.063 pF
+   * - hit inputs, setup constraint, latest (slow, typical, fast)
+     - 0.131, -0.015, -0.093 ns
+     - 0.355, 0.115, 0.005 ns
+   * - hit inputs, hold constraint, latest (slow)
+     - 1.183 ns
+     - 1.050 ns
+   * - hit outputs, clock-to-output, latest (slow)
+     - 4.046 ns
+     - 4.240 ns
+   * - AHB inputs, setup constraint, latest (slow)
+     - 6.744 ns
+     - 6.183 ns
+   * - AHB outputs, clock-to-output, latest (slow)
+     - 4.650 ns
+     - 4.560 ns
+   * - scan chains
+     - 444 or 445 on each ``clk`` chain, 99 on ``hclk``
+     - 449 or 450 on each ``clk`` chain, 100 on ``hclk`` (3,249 in all, 45 spare flip-flops off the chains)
+   * - power on the workload, typical
+     - 35.90 mW
+     - 15.56 mW
+   * - idle power, estimate, typical
+     - 29.65 mW
+     - 9.46 mW
+   * - static IR drop
+     - 0.09 %
+     - 0.111 % (1.33 mV)
+
+The hit inputs need 0.22 ns more setup at the slow corner and the outputs come 0.19 ns later, because the input and output registers sit behind their lanes' gates, at the end of a deeper tree than release 1.3's input registers. Both stay well inside release 1.0's budgets (3.5 ns for the inputs, 3.9 ns for the outputs from the clock pin), which sign-off judged.
+
+Power depends on the load. The workload figure is sign-off's, from a gate-level run of the bench's workload, in which each lane holds a hit in 17 % of the core cycles and the bus is busy for about half of the fabric cycles. The idle figure is an estimate (``make lp-power``): the register state of an idle RTL run, after reset, the initialization and a setup of the tables, held still in the timer's power analysis with the clocks running, on the same layout and parasitics. Power at 75 % and 100 % load on both lanes was not measured. The clock gates close every lane register without a hit, so at full load the saving is mostly that of the smaller tree.
+
+Test
+~~~~
+
+Every new gate has ``scan_en`` alone as its test enable. In shift (``scan_en`` high) every gate is open and every register of the function is on a chain. In capture (``test_mode`` high, ``scan_en`` low) the new gates follow their enables, so the enable logic is tested like any other logic, and release 1.3's two gates stay open through ``test_mode`` as before. The fall of ``scan_en`` at the gates' test enables is not timed by sign-off, which has no capture mode, so the tester must hold ``scan_en`` low for at least one whole shift period (40 ns) before the capture edge. In functional operation ``scan_en`` must be held low, as in every release. No scan pattern set or fault simulation exists for release 1.5's netlist; the chains are flushed by the project's scan check on the layout's netlist.
+
+The nine flip-flops that release 1.5 adds (three read flags in each lane, the histogram's read flag in each lane and ``read_held`` of the fabric slave) each reset to zero and are on the chains. The chain list is in ``build/lp/views/coypu_hcu.scan_chains.txt``. The build has its own 45 spare groups, placed by its flow, and a metal-only fix must take its spares from this layout.

@@ -912,7 +912,7 @@ A gate's own tree is 0.5 ns deep for a handful of registers and 1 ns for a corre
 Enable budget
 ~~~~~~~~~~~~~
 
-A gate's clock pin is ahead of its registers' clock by the gate's delay and the tree below it, 0.5 to 1.1 ns for the band gates and about 1.5 ns for the two central gates. The enable is launched by a register of the same clock, so it has the period less that lead, the uncertainty, the launching register's clock-to-output (about 0.5 ns) and the latch's setup (about 0.65 ns at the slow corner): (8.695 - 0.26 - 1.1 - 0.5) / 1.05 - 0.65 = 5.9 ns for a band gate and (8.695 - 0.26 - 1.5 - 0.5) / 1.05 - 0.65 = 5.5 ns for a central one. Most enables come straight from a valid flag or a grant. The slowest are the histogram's operation (the engine's grant through the slot arbitration, the same logic that drives the histogram macro's enable) and the register file's gate from the core reset's synchronizer, whose fanout tree reaches every reset flip-flop. The repair after the tree closes both (run R62, Layout of the low-power build). ``hit_valid`` enters the input gate from the west port. Its budget counts from the ideal clock edge, and the gate's clock pin is about 1.7 ns later, so the port path has the period less 3.5 ns plus that latency.
+A gate's clock pin is ahead of its registers' clock by the gate's delay and the tree below it, 0.5 to 1.1 ns for the band gates and about 1.5 ns for the two central gates. The enable is launched by a register of the same clock, so it has the period less that lead, the uncertainty, the launching register's clock-to-output (about 0.5 ns) and the latch's setup (about 0.65 ns at the slow corner): (8.695 - 0.26 - 1.1 - 0.5) / 1.05 - 0.65 = 5.9 ns for a band gate and (8.695 - 0.26 - 1.5 - 0.5) / 1.05 - 0.65 = 5.5 ns for a central one. Most enables come straight from a valid flag or a grant. The slowest are the histogram's operation (the engine's grant through the slot arbitration, the same logic that drives the histogram macro's enable) and the register file's gate from the core reset's synchronizer, whose fanout tree reaches every reset flip-flop. The repair after the tree closes both (Layout of the low-power build). ``hit_valid`` enters the input gate from the west port. Its budget counts from the ideal clock edge, and the gate's clock pin is about 1.7 ns later, so the port path has the period less 3.5 ns plus that latency.
 
 Test
 ~~~~
@@ -923,3 +923,35 @@ Verification of the low-power RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The locked bench runs on the patched copy and on the netlist. Every changed piece of RTL has mutants among the configuration's faults, each with an enable that drops a load that the function needs. A gate of a lane, the histogram or the window that is stuck open loads in every cycle, as release 1.3's register did, so it changes only power, and an own check counts, on the bench's workload, the cycles in which each gate is open and compares the fraction with the plan's figure (``make check-lp-gating``). The bridge's and the fabric slave's gates take the place of a load enable, so one of them stuck open changes the function, and the bench catches it. A lockstep test drives release 1.3's RTL and the low-power RTL side by side with the same random hits, bus traffic, rebuilds and resets, and compares every output in every cycle (``make lp-lockstep``).
+
+Layout of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is the speed grade's: release 1.0's die, core and every pin copied from its floorplan database, the macros clear of the TopMetal1 straps, so the four VSS vias of PDN-0110 are in the grid. Release 1.2's 45 spare groups of 16 are placed before detailed placement. On run R66 the floorplan held 346,427 um2 of cells (52.2 % of the core) and the placed design filled 57.4 %, with 35,210 cells after the ECO.
+
+.. list-table:: Worst setup slack of run R66, slow corner (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Before repair
+     - After repair
+   * - placement, ideal clocks
+     -
+     - -1.075 (the histogram's operation into its macro's enable and the access gate)
+   * - clock tree
+     - -2.064 (the register file's gate enable from the core reset's synchronizer, through ``sg13g2_buf_1`` fanout buffers)
+     - +0.008
+   * - global route
+     - -2.242
+     - +0.185
+   * - routed and extracted, before the ECO
+     - +0.040, hold +0.041
+     -
+   * - ECO, first round
+     -
+     - +0.324, hold +0.063
+
+After extraction the placement stage's worst endpoints read +0.04 to +0.45 ns, so they were optimism of the ideal clocks, which give a gate's enable the registers' clock instead of the gate's earlier one. Every gate enable meets its setup on the final layout, whose worst setup slack at the slow corner is +0.324 ns (sign-off, R68). The stage margins are release 1.0's (0.1, 0.45 and 0.3 ns). On R66's layout no endpoint that met its margin failed after extraction, and the largest near-critical optimism was 0.341 ns at global route (``runs/lp_setup_margin.rst``), more than the 0.3 ns margin, so the next layout of this build should take 0.4 ns there. The wire values stand: the median net's resistance was 1.000 of extraction and its capacitance 1.009 (``runs/lp_correlation.rst``).
+
+The tree on R66's extracted layout reached the latest register at 2.297 ns and spread over 0.454 ns at the slow corner, with every gated register counted, and the SRAM clocks within the 0.2 ns lead. The gated branches are not shorter than release 1.3's tree: the leaf clusters add a level, so the deepest branch has 15 levels against 16. The saving comes from what switches. Sign-off's workload power fell from 35.90 to 15.56 mW (runs R47 and R68), the clock group from 14.68 to 8.55 mW and the registers from 15.63 to 4.26 mW, against the plan's estimate of 20 to 21 mW. The tree's 702 leaf buffers are ``sg13g2_buf_16`` cells, and with them the clock group rose from R62's 5.99 mW, so a smaller leaf buffer would save more.
+

@@ -446,3 +446,51 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 33,969 placed
+   * - R62
+     - release 1.5, make lp in R47's build folder on the first low-power flow, then signoff run on its layout: SIGNOFF FAIL (electrical: two tree buffers driving 16 sinks, three SRAM input slews; clocks: ten clock pins over 150 ps at typical; no record row); power 12.93 mW
+     - +0.136
+     - 0
+     - +0.312 / +0.053
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 34,146 placed
+   * - R63
+     - release 1.5 trial in a second checkout, fanout split and 40 % slew margin: ECO clean after one round
+     - +0.162
+     - 0
+     - / +0.064
+     - 0
+     - 0 router markers
+     -
+   * - R64, R65
+     - release 1.5 tree trials with leaf clusters: 38 and then 0 clock pins over 150 ps at typical on the placement estimate
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R66
+     - release 1.5, make lp with the tree's leaf clusters, 90th percentile target and 0.05 ns SRAM lead: ECO clean after one round
+     - +0.324
+     - 0
+     - / +0.063
+     - 0
+     - 0 router markers
+     - 35,210 placed
+   * - R67
+     - release 1.5, make lp-signoff on R66's layout, stopped: extraction left one spare gate's input open
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R68
+     - release 1.5, reroute stage on R66's layout, make lp-signoff RECORD=--record: SIGNOFF FAIL on one fault (the gating check's target remade the patched copy); power 15.56 mW; own checks, views and pins (0 of 295 differ from release 1.3) passed
+     - +0.324
+     - 0
+     - +0.278 / +0.063
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 35,210 placed

@@ -1,10 +1,10 @@
 # Coypu-HCU
 
-Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module concentrator. It serves the two 16-channel front-end ASICs of a crystal-and-SiPM timing module with two lanes. Each lane takes one 40-bit hit per cycle, counts its fine TDC code in a histogram, corrects the hit time with a bin center rebuilt from that histogram and a quadratic walk term, and passes hits inside a programmed window to a 48-bit output stream. An AHB-Lite slave on the fabric clock gives access to the settings and tables. The block is built on IHP SG13G2 with eight SRAM macros, at 115 MHz in the slow corner, and as a 125 MHz speed grade (release 1.4) on the same outline and pins.
+Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module concentrator. It serves the two 16-channel front-end ASICs of a crystal-and-SiPM timing module with two lanes. Each lane takes one 40-bit hit per cycle, counts its fine TDC code in a histogram, corrects the hit time with a bin center rebuilt from that histogram and a quadratic walk term, and passes hits inside a programmed window to a 48-bit output stream. An AHB-Lite slave on the fabric clock gives access to the settings and tables. The block is built on IHP SG13G2 with eight SRAM macros, at 115 MHz in the slow corner, as a 125 MHz speed grade (release 1.4) and as a low-power build with clock gates on the pipeline (release 1.5), both on the same outline and pins.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2, 1.3 and 1.4.** Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5.** Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -48,6 +48,14 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 | 1.4: setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,687 that met 0.45 ns at global route; worst +0.178 ns on the routed layout before the ECO; margins 0.3, 0.6, 0.45 ns derived on R55 | 1.4, R56, own margin check |
 | 1.4: scan, spares | every register on a chain; release 1.2's spare groups | 3,292 flip-flops on 8 chains (456 or 457 on `clk`, 99 on `hclk`); 45 groups of 16, every row point within 148.5 um of a group | 1.4, R56, own scan check, spare report |
 | 1.4: bench and mutants | release 1.3's locked bench, mutants of every changed RTL part | 12 runs pass on RTL and netlist; 15 of 15 mutants caught, 13 by the bench and 2 by the pipeline proofs | 1.4, R56, sign-off bench, gatesim, faults |
+| 1.5: workload power | at most 30.5 mW (85 % of release 1.3's 35.90 mW) | 15.56 mW (clock 8.55, registers 4.26, logic 1.54, SRAMs 1.22) | 1.5, R68 and R69, sign-off `power_mw` |
+| 1.5: core clock | 8.695 ns at the slow corner | setup slack +0.324 ns (slow, func); hold slack +0.063 ns (fast, func) | 1.5, R68 and R69, sign-off |
+| 1.5: latency, throughput, rebuild | at most 12, at least 1.0, at most 15,999 | 10 cycles, 1.0, 7,638 cycles | 1.5, R68 and R69, bench `workload` |
+| 1.5: outline | release 1.0's die within 0.1 % | die 1671.36 x 1300.32 um (2,173,303 um2) | 1.5, R68 and R69, sign-off goal |
+| 1.5: clock insertion and skew | 2.7 ns, 0.6 ns | 2.041 ns latency and 0.450 ns skew in sign-off, every gated register included | 1.5, R68 and R69, sign-off |
+| 1.5: static IR drop | 3 % per rail | 0.111 % (1.33 mV) | 1.5, R68 and R69, sign-off |
+| 1.5: cells | at most 62,000 | 23,702 synthesized, 35,210 placed with the spares, ties, buffers and the tree | 1.5, R68 and R69, sign-off |
+| 1.5: bench and mutants | release 1.3's locked bench, mutants of every changed RTL part, a gate held open caught by an own check | 12 runs pass on RTL and netlist; 34 faults: 33 mutants caught by the bench, the gate held open by the gating check | 1.5, R69, sign-off bench, gatesim, faults |
 
 ## Building and testing
 
@@ -55,9 +63,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database. For the speed grade it runs `signoff run signoff/coypu_hcu_125.toml --only lock,design,bench` on its patched copy (`make grade125-bench`), its pipeline proofs (`make check-grade125-proofs`), its flow through global placement with the same checks and the floorplan check against release 1.0's floorplan (`make grade125-flow-ci`), and `signoff run --early` on its placed database (`make grade125-early`). On an idle machine `make ci` took 537 s in all (a clean clone with an empty HOME, commit b8381ce).
+It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database. For the speed grade it runs `signoff run signoff/coypu_hcu_125.toml --only lock,design,bench` on its patched copy (`make grade125-bench`), its pipeline proofs (`make check-grade125-proofs`), its flow through global placement with the same checks and the floorplan check against release 1.0's floorplan (`make grade125-flow-ci`), and `signoff run --early` on its placed database (`make grade125-early`). For the low-power build it runs `signoff run signoff/coypu_hcu_lp.toml --only lock,design,bench` (`make lp-bench`), the lockstep test (`make lp-lockstep`), its flow through global placement with the same checks (`make lp-flow-ci`) and `signoff run --early` on its placed database (`make lp-early`). `make ci` took 664 s in all in a clean clone with an empty HOME on commit f895f6b, while a layout run shared the machine.
 
-`make signoff` runs every level's target in turn, `release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff` and `grade125-signoff`, then the speed grade's comparison with release 1.3's views and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included. Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
+`make signoff` builds release 1.0's floorplan, then runs two chains side by side, the releases (`release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff`, each ECO starting from the release before it) and the new levels (`grade125-signoff`, `lp-signoff`), with their logs in `build/signoff_releases.log` and `build/signoff_levels.log`. It then runs both levels' comparisons with release 1.3's views and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included. Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
 You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -235,3 +243,46 @@ Open points of release 1.4, each written down with its figure:
 - The speed grade's floorplan, placement, spare-group, repair-after-the-tree and global-route scripts repeat most of release 1.0's scripts and of release 1.2's spare-group code (`duplicates` lists them). Moving the shared parts into the flow library would change the stamps of every released stage, so they were left.
 - `make signoff` was not run as one command. In turn its levels take about four hours here, so the level targets ran as R56 to R61 show, and `make grade125-compare-release13`'s commands were run by hand against R47's release 1.3 views.
 - The shared own checks (clock, current, TopMetal2, correlation, margin, scan, reset) are shown failing on bad inputs of release 1.0's data; on the speed grade only its own two cases are run.
+
+## Release 1.5, the low-power build
+
+Release 1.5 is release 1.3's function at 115 MHz with the power planned from the workload's activity, implemented anew from synthesis to GDS as a level of its own, `coypu_hcu_lp`, on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3 (and of release 1.4 where 115 MHz is enough). `make lp-signoff THREADS=8` in a clean checkout on commit aeb3895 (run R69, with a copy of R68's build folder, so no stage was rebuilt) ended with SIGNOFF PASS on `signoff/coypu_hcu_lp.toml`, with the lock, the bench, the faults (34 of 34), the goals (power among them) and the record among the passed checks, and every own check passed. R68 had written the figures to `runs/signoff.csv`. The design plan (Low-power build) gives the breakdown of release 1.3's power, every gate with its registers and enable, the expected saving, the tree for the gates, the enable budget and the test enables; the run record is `runs/r62_lp.rst`.
+
+![Routed layout of the low-power build (run R66)](runs/lp_layout.png)
+
+| Power on the workload, typical corner (mW) | Release 1.3 (R47) | Release 1.5 (R68) |
+|---|---|---|
+| clock tree and gates | 14.68 | 8.55 |
+| registers | 15.63 | 4.26 |
+| logic | 4.36 | 1.54 |
+| SRAMs | 1.22 | 1.22 |
+| total | 35.90 | 15.56 |
+| idle, estimate (clocks running, no hits, no transfers) | 29.65 | 9.46 |
+
+The full breakdowns by unit, tree level and register group are `runs/lp_power_release13.rst` and `runs/lp_power_release15.rst` (`make lp-power`, which writes them from the two sign-off runs). The RTL change is `lp/rtl.patch`, applied to a copy of release 1.3's patched sources under `build/lp/src`: 51 clock gates behind `hcu_clock_gate` on the lanes' input, read and fetch stages, the corrector's six stages, the window's check and output data, the macro read words, the histogram pipeline, the table access pipeline, the bridge's copied access and response and the fabric slave's held address, data and read data, with `scan_en` as their test enable, and nine new flag flip-flops. The registers, ports, `ID`, wait states and the 10-cycle latency are release 1.3's. The flow runs the speed grade's floorplan, placement, spare, repair and global-route scripts with this level's settings (`flow/coypu_hcu_lp/`), with a tree script of its own and a last stage that routes again any net whose extraction leaves a pin open.
+
+    make lp-signoff          # synthesis to GDS, signoff/coypu_hcu_lp.toml, views, their comparison, own checks, power breakdown
+    make lp-bench            # the locked bench on the low-power copy, with the lock (run in CI)
+    make lp-lockstep         # release 1.3's RTL and this build's side by side, every output compared (run in CI)
+    make check-lp-gating     # each gate's open fraction on the workload against flow/checks/gating_limits.tsv
+    make lp-compare-release13 lp-power lp-views lp-compare-views lp-report-paths lp-picture lp-bad-inputs
+
+| Run | What ran | Result |
+|---|---|---|
+| R62 | `make lp` in R47's build folder on the first flow, then `signoff run` | SIGNOFF FAIL: two tree buffers over the fanout limit, three SRAM input slews, ten clock pins over 150 ps of slew; power 12.93 mW, setup +0.136 ns, hold +0.053 ns |
+| R63 to R65 | trials in a second checkout: fanout split and 40 % slew margin, then leaf clusters for the small gated trees | ECO clean; no clock pin over 150 ps at typical |
+| R66 | `make lp` with every fix | ECO clean after one round: setup +0.324 ns, hold +0.063 ns |
+| R67 | `make lp-signoff` on R66's layout, stopped | one spare gate's input open in the extraction |
+| R68 | reroute stage on R66's layout, `make lp-signoff RECORD=--record` | SIGNOFF FAIL on one fault alone (the gating check's target had remade the copy that held the mutant); 29 passed; views written, 0 of 295 pins differ from release 1.3's abstract; own checks passed |
+| R69 | `make lp-signoff THREADS=8` on aeb3895 in a clean checkout with a copy of R68's build folder | SIGNOFF PASS, see above |
+
+Open points of release 1.5, each written down with its figure:
+
+- `make signoff` was not run as one command from an empty build folder. It now runs the release chain and the new levels side by side (`SIGNOFF_RELEASES`, `SIGNOFF_LEVELS`), which should take about three hours here; the low-power level came together too late in the session for that run, so releases 1.0 to 1.4 were not rebuilt from an empty folder and their byte-identity with R47 and R56 was not shown again. No released stage's inputs changed, and their databases in R47's folder are R47's own.
+- Release 1.5's layout was built in a second checkout and its final database copied into R47's build folder, and R69 signed it off in a third; `make lp` from an empty folder rebuilds it from committed files, but that was not run as one sequence.
+- The leaf buffers that the tree script adds are `sg13g2_buf_16` cells (702 of them), and the clock group rose from 5.99 mW in R62 to 8.55 mW. The deepest gated branch is 15 levels, against 16 in release 1.3. A smaller leaf buffer was not tried.
+- The largest near-critical optimism at global route was 0.341 ns against the route margin of 0.3 ns (no endpoint failed after extraction), so by the speed grade's rule the margin would be 0.4 ns; the flow was not rerun with it.
+- No formal comparison of the two RTL versions exists. Their equality rests on the lockstep test (random stimulus, outputs only, `scan_en` and `test_mode` low) and on the 33 mutants that the bench catches.
+- Power at 75 % and 100 % load was not measured, and the idle figure is an estimate. The fall of `scan_en` before a capture edge is not timed, no scan patterns or fault simulation exist for the new netlist, and `ID` reads as in release 1.3.
+- The chains of repair buffers that the speed grade removes did not appear on this level (no two in a row after the tree, R62), so their cause was not found.
+- The tree script and the gating, lockstep and idle checks repeat a few lines of other scripts and of the locked bench (`duplicates`).
