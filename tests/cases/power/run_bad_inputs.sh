@@ -3,6 +3,8 @@
 
 set -u
 signoff=${1:-build/signoff/eco3}
+# Take the folder as an absolute path, since the cases link to its files
+signoff=$(cd "$signoff" && pwd) || { echo "power bad inputs: sign-off folder ${1:-build/signoff/eco3} not found"; exit 1; }
 work=${2:-build/power/bad}
 liberty=${3:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib}
 expect="python3 flow/checks/expect_failure.py"
