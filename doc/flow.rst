@@ -247,6 +247,7 @@ After release 1.0's timing ECO, ``flow/coypu_hcu_lp/reroute.tcl`` extracts the f
 Known gaps
 ----------
 
+- ``check-grade125-proofs`` and ``lp-lockstep`` name their patched copies as order-only prerequisites, so make remakes a copy whose sources changed, a document included. Run as a fault's command while a document is being edited, the proof would then judge a fresh copy without the planted mutant, as the gating check's target did in run R68 before it stopped remaking its copy.
 - The stamps of the floorplan and global placement list ``SDC`` but not ``common.sdc``, which ``func.sdc`` sources, so an edit to ``common.sdc`` reruns the flow only from scan insertion.
 - No stamp lists ``flow/lib/extract.tcl`` or the kit's files. The set-up stamp holds the path ``PDK_ROOT``, not the kit's content.
 - ``flow_read_parasitics`` reads sign-off's SPEF from ``build/signoff/full`` whenever it is newer than a database of ``build/flow``, so release 1.0's views come from the flow's own extraction in a fresh build folder and from sign-off's when they are written again after a sign-off run. The ECO folders always use the flow's own extraction.
