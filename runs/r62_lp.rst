@@ -106,3 +106,6 @@ R68's sign-off passed 29 checks and failed one fault: the gate held open, whose 
 From R62 to R66 the workload power rose from 12.93 to 15.56 mW, all of it in the clock group (5.99 to 8.55 mW). The tree gained 702 leaf buffers and 169 delay buffers, and the leaf buffers are ``sg13g2_buf_16`` cells, the master of the tree buffer whose sinks they take over. The tree now has 1,608 buffers and 158 balancing loads on ``clk`` and is 15 levels deep at its deepest, against 741, 146 and 16 in release 1.3, so the gated branches are not shallower than release 1.3's free tree. A smaller leaf buffer was not tried.
 
 The margin check passed with release 1.0's stage margins: no endpoint that met its margin at a stage failed after extraction. The largest optimism of a near-critical endpoint at global route was 0.341 ns (the center table's address in lane 0), over the route margin of 0.3 ns, so by the speed grade's rule this build's route margin would be 0.4 ns. The flow was not rerun with it.
+
+R69 ran ``make lp-signoff THREADS=8`` on commit aeb3895 in a clean checkout with a copy of R68's build folder, so no stage was rebuilt. It ended with SIGNOFF PASS, 31 checks passed (lock, design, bench, gatesim, faults 34 of 34, equivalence, crossings, slack, clocks, electrical, parasitics, DRC, LVS, antenna, IR, power, goals and record among them), and then wrote the views, compared them with the layout, ran every own check (floorplan against release 1.0's, gating, lockstep, clock, current, TopMetal2, correlation, margin, scan, reset) and the power breakdown, all passed, in 43 minutes. ``make lp-bad-inputs`` in R47's folder caught all 20 of its cases.
+

@@ -494,3 +494,11 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 35,210 placed
+   * - R69
+     - release 1.5, make lp-signoff in a clean checkout on aeb3895 with a copy of R68's build folder: SIGNOFF PASS, 31 passed (lock, bench, faults 34 of 34, goals with power 15.56 mW, record 18 of 18); views, their comparison, own checks and power breakdown passed, 43 minutes
+     - +0.324
+     - 0
+     - +0.278 / +0.063
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 35,210 placed
