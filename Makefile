@@ -213,27 +213,69 @@ report-paths:
 
 # Whole sign-off of every level from a clean build, with the project's own checks
 # Each level's target runs even when an earlier one fails, and the target fails
-# if any did. RECORD=--record renews runs/signoff.csv from the runs' figures.
+# if any did. Each chain keeps its failure in a variable of its own (in run R70 a
+# shared one let the targets after the chains clear a chain's failure).
+# RECORD=--record renews runs/signoff.csv from the runs' figures.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 RECORD ?=
 # Every level's sign-off in two chains side by side, then the comparisons and bad inputs
 # The release chain builds releases 1.0 to 1.3 in turn, since each ECO starts from
 # the one before. The speed grade and the low-power build share only release
-# 1.0's floorplan, which is built first, and run in a chain of their own.
+# 1.0's floorplan, which is built first, and run in a chain of their own. What
+# reads both chains' results (the comparisons with release 1.3's views and the
+# power breakdown of release 1.3 beside release 1.5) runs after both.
 SIGNOFF_RELEASES := release10-signoff eco1-signoff eco2-signoff eco3-signoff
 SIGNOFF_LEVELS := grade125-signoff lp-signoff
-SIGNOFF_AFTER := grade125-compare-release13 lp-compare-release13 own-checks-bad-inputs grade125-bad-inputs lp-bad-inputs
+SIGNOFF_AFTER := grade125-compare-release13 lp-compare-release13 lp-power own-checks-bad-inputs grade125-bad-inputs lp-bad-inputs
 
 signoff:
 	$(MAKE) --no-print-directory $(FLOORPLAN_DB)
-	run_chain() { status=0 ; for level in "$$@"; do echo "signoff: make $$level" ; \
-	  $(MAKE) --no-print-directory $$level || { status=1 ; echo "signoff: $$level failed" ; } ; done ; return $$status ; } ; \
+	run_chain() { local failed=0 ; for level in "$$@"; do echo "signoff: make $$level" ; \
+	  $(MAKE) --no-print-directory $$level || { failed=1 ; echo "signoff: $$level failed" ; } ; done ; return $$failed ; } ; \
 	run_chain $(SIGNOFF_RELEASES) > $(BUILD)/signoff_releases.log 2>&1 & releases=$$! ; \
 	run_chain $(SIGNOFF_LEVELS) > $(BUILD)/signoff_levels.log 2>&1 & levels=$$! ; \
 	status=0 ; wait $$releases || status=1 ; wait $$levels || status=1 ; \
 	grep -h "^signoff: \|SIGNOFF " $(BUILD)/signoff_releases.log $(BUILD)/signoff_levels.log ; \
 	run_chain $(SIGNOFF_AFTER) || status=1 ; \
+	grep -h "^signoff: .* failed$$" $(BUILD)/signoff_releases.log $(BUILD)/signoff_levels.log || true ; \
+	if [ $$status = 0 ]; then echo "signoff: every level and every target after the chains passed"; \
+	else echo "signoff: FAILED, see the lines above"; fi ; \
 	exit $$status
+
+# Checksum list of every level's netlist, stage databases and GDS
+# make checksums writes the committed list from the build folder as it stands;
+# make checksums-compare writes the same list into the build folder and fails on
+# any line that differs from the committed one. Neither builds anything: a
+# missing file stops them. GDS dates are zeroed before hashing.
+CHECKSUMS := runs/checksums.txt
+CHECKSUM_LEVELS := coypu_hcu=synth/coypu_hcu.v,flow \
+  coypu_hcu_eco1=eco1/synth/coypu_hcu.v,eco1/flow \
+  coypu_hcu_eco2=eco2/flow \
+  coypu_hcu_eco3=eco3/synth/coypu_hcu.v,eco3/flow \
+  coypu_hcu_125=grade125/synth/coypu_hcu.v,grade125/flow \
+  coypu_hcu_lp=lp/synth/coypu_hcu.v,lp/flow
+CHECKSUM_NOTE ?=
+CHECKSUM_SCRIPT = $(PYTHON) flow/scripts/build_checksums.py --build $(BUILD) $(addprefix --level ,$(CHECKSUM_LEVELS))
+.PHONY: checksums checksums-compare bad-input-checksums
+
+checksums:
+	$(CHECKSUM_SCRIPT) --out $(CHECKSUMS) $(if $(CHECKSUM_NOTE),--note "$(CHECKSUM_NOTE)")
+
+checksums-compare:
+	$(CHECKSUM_SCRIPT) --out $(BUILD)/checksums.txt --compare $(CHECKSUMS)
+
+# The comparison must fail on a list with one hash changed, and the GDS reader
+# on a stream cut short (at an odd length, so always inside a record)
+bad-input-checksums:
+	@mkdir -p $(BAD)/checksums
+	awk '!/^#/ && !done { $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2); done = 1 } { print }' $(CHECKSUMS) > $(BAD)/checksums/changed.txt
+	$(EXPECT_FAILURE) --name "checksum changed" --says "build_checksums: FAIL, 1 of" --log $(BAD)/checksums/changed.log -- \
+	  $(CHECKSUM_SCRIPT) --out $(BAD)/checksums/build.txt --compare $(BAD)/checksums/changed.txt
+	@mkdir -p $(BAD)/checksums/cut/flow
+	head -c 100001 $(FINAL_GDS) > $(BAD)/checksums/cut/flow/6_final.gds
+	$(EXPECT_FAILURE) --name "GDS cut short" --says "is cut short" --log $(BAD)/checksums/cut.log -- \
+	  $(PYTHON) flow/scripts/build_checksums.py --build $(BAD)/checksums/cut --level coypu_hcu=flow/6_final.gds \
+	  --out $(BAD)/checksums/cut.txt
 
 # Release 1.0, rebuilt and signed off as released
 release10-signoff: $(FINAL_GDS)
@@ -1525,6 +1567,8 @@ lp-compare-release13: $(ECO3_VIEWS)/coypu_hcu.gds $(LP_VIEWS)/coypu_hcu.gds
 	done
 
 # Sign-off of the build, its views, then the own checks on its layout
+# The power breakdown (make lp-power) reads release 1.3's sign-off as well, which
+# make signoff runs in its other chain, so it is one of the targets after both chains.
 lp-signoff: $(LP_FINAL_GDS) $(LP_VIEWS)/coypu_hcu.v $(LP_DESIGN) $(LP_NETLIST)
 	signoff validate signoff/coypu_hcu_lp.toml
 	status=0 ; \
@@ -1532,7 +1576,6 @@ lp-signoff: $(LP_FINAL_GDS) $(LP_VIEWS)/coypu_hcu.v $(LP_DESIGN) $(LP_NETLIST)
 	$(MAKE) --no-print-directory lp-views || status=1 ; \
 	$(MAKE) --no-print-directory lp-compare-views || status=1 ; \
 	$(MAKE) --no-print-directory lp-own-checks || status=1 ; \
-	$(MAKE) --no-print-directory lp-power || status=1 ; \
 	exit $$status
 
 # Own checks on the build's layout

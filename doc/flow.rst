@@ -242,7 +242,12 @@ The tree script puts the trunk's taps and the two gates of release 1.3 where rel
 
 After release 1.0's timing ECO, ``flow/coypu_hcu_lp/reroute.tcl`` extracts the final layout in a session of its own and lists every net whose extracted network leaves a pin unconnected (``flow/scripts/spef_islands.py``). Such a net is routed again and the layout is extracted and checked once more, and the stage fails if a net is still open. With none, the database is left as the ECO wrote it.
 
-``make lp-power`` reads the sign-off runs of release 1.3 and of this build and writes their breakdowns (``flow/scripts/power_breakdown.py``, with the tree's levels from ``flow/scripts/clock_levels.tcl``) and an idle estimate of each (``flow/scripts/idle_state.py`` simulates the RTL into an idle state and maps it onto the netlist's registers, and ``flow/scripts/idle_power.tcl`` holds them there in the timer's power analysis).
+``make lp-power`` reads the sign-off runs of release 1.3 and of this build, so ``make signoff`` runs it after both chains (in run R70 it ran at the end of ``lp-signoff`` in the level chain, before the release chain had signed off release 1.3, and failed), and writes their breakdowns (``flow/scripts/power_breakdown.py``, with the tree's levels from ``flow/scripts/clock_levels.tcl``) and an idle estimate of each (``flow/scripts/idle_state.py`` simulates the RTL into an idle state and maps it onto the netlist's registers, and ``flow/scripts/idle_power.tcl`` holds them there in the timer's power analysis).
+
+Identity of a rebuild
+---------------------
+
+``make checksums`` writes ``runs/checksums.txt``: for each level, the SHA-256 and size of its netlist, of every database in its flow folder and of its GDS, the GDS hashed with the dates of its library and structure records set to zero (``flow/scripts/build_checksums.py``). ``make checksums-compare`` writes the same list for the build folder as it stands and fails on any file that differs from the committed list, or on one that is missing. Neither target builds anything. The committed list is that of run R70. Release 1.0's ``3_place.odb`` and ``4_2_cts_repair.odb`` were seen in two forms across rebuilds, differing in the flip of one cell, with the next stage's database the same in both, so a rebuild that differs in those two files alone still gives the same layout.
 
 Known gaps
 ----------

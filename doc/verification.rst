@@ -211,3 +211,5 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
      - on the bench's workload run of the low-power RTL, each clock gate's open fraction within its limit in ``flow/checks/gating_limits.tsv`` (its measured fraction plus 0.05), every gate of the design in the table, and the clocked register-cycles at most 0.19 of those without gating (0.179 measured)
    * - ``lp-lockstep`` (release 1.5)
      - release 1.3's RTL and the low-power RTL side by side with the same stimulus, every output equal on every edge
+   * - ``checksums-compare`` (every level)
+     - every level's netlist, stage databases and GDS (dates set to zero) equal to the committed list ``runs/checksums.txt`` of run R70; ``make bad-input-checksums`` shows it failing on a list with one hash changed and on a GDS cut short
