@@ -502,3 +502,19 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      - 0
      - 0 router markers, DRC and LVS pass
      - 35,210 placed
+   * - R70
+     - every level, make signoff THREADS=8 RECORD=--record from an empty build folder on e0f27d4: SIGNOFF PASS on all six configurations (29, 31, 30, 31, 30 and 30 passed); every final database and GDS identical to R47's, R56's and R68's; own checks, comparisons and 43 bad inputs passed; the power breakdown step failed on a make fault, and make signoff exited 0 on a second one
+     - +0.146 to +0.402 over the six levels
+     - 0
+     - / +0.027 to +0.079
+     - 0
+     - 0 router markers, DRC and LVS pass on every level
+     - 32,918 to 35,210 placed
+   * - R71
+     - sign-off's record check on R70's folder, each configuration with only the groups that give its figures: record 14 of 14 on each, SIGNOFF PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -

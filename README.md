@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5.** Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5.** Run R70, `make signoff THREADS=8 RECORD=--record` as one command from an empty build folder on commit e0f27d4, rebuilt every level from synthesis to GDS, ECOs included, and ended with SIGNOFF PASS on all six configurations, with each level's final database and GDS byte-identical to the one that it was released with (R47, R56, R68), every own check passed and every target after the two chains passed (`runs/r70_signoff_all.rst`; `runs/checksums.txt` lists the files). The command itself is not yet clean: one step of the low-power target, the power breakdown, read release 1.3's sign-off before the other chain had made it and failed, and a second make fault let `make signoff` exit 0 all the same. Both are fixed on the next commit, and a run of the fixed Makefile from an empty build folder has not been made. Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -55,6 +55,8 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 | 1.5: clock insertion and skew | 2.7 ns, 0.6 ns | 2.041 ns latency and 0.450 ns skew in sign-off, every gated register included | 1.5, R68 and R69, sign-off |
 | 1.5: static IR drop | 3 % per rail | 0.111 % (1.33 mV) | 1.5, R68 and R69, sign-off |
 | 1.5: cells | at most 62,000 | 23,702 synthesized, 35,210 placed with the spares, ties, buffers and the tree | 1.5, R68 and R69, sign-off |
+| 1.5: wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.009 | 1.5, R70, own correlation check |
+| 1.5: setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,730 that met 0.3 ns at global route; worst +0.040 ns on the routed layout before the ECO; margins 0.1, 0.45 and 0.3 ns, release 1.0's (derived on R24), while this layout's largest near-critical optimism at global route was +0.341 ns | 1.5, R70, own margin check |
 | 1.5: bench and mutants | release 1.3's locked bench, mutants of every changed RTL part, a gate held open caught by an own check | 12 runs pass on RTL and netlist; 34 faults: 33 mutants caught by the bench, the gate held open by the gating check | 1.5, R69, sign-off bench, gatesim, faults |
 
 ## Building and testing
@@ -65,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database. For the speed grade it runs `signoff run signoff/coypu_hcu_125.toml --only lock,design,bench` on its patched copy (`make grade125-bench`), its pipeline proofs (`make check-grade125-proofs`), its flow through global placement with the same checks and the floorplan check against release 1.0's floorplan (`make grade125-flow-ci`), and `signoff run --early` on its placed database (`make grade125-early`). For the low-power build it runs `signoff run signoff/coypu_hcu_lp.toml --only lock,design,bench` (`make lp-bench`), the lockstep test (`make lp-lockstep`), its flow through global placement with the same checks (`make lp-flow-ci`) and `signoff run --early` on its placed database (`make lp-early`). `make ci` took 664 s in all in a clean clone with an empty HOME on commit f895f6b, while a layout run shared the machine.
 
-`make signoff` builds release 1.0's floorplan, then runs two chains side by side, the releases (`release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff`, each ECO starting from the release before it) and the new levels (`grade125-signoff`, `lp-signoff`), with their logs in `build/signoff_releases.log` and `build/signoff_levels.log`. It then runs both levels' comparisons with release 1.3's views and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included. Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
+`make signoff` builds release 1.0's floorplan, then runs two chains side by side, the releases (`release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff`, each ECO starting from the release before it) and the new levels (`grade125-signoff`, `lp-signoff`), with their logs in `build/signoff_releases.log` and `build/signoff_levels.log`. It then runs what reads both chains' results, both levels' comparisons with release 1.3's views and the low-power build's power breakdown (`make lp-power`), and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included: in run R70 that took 3 h 20 min here, the release chain 3 h 8 min and the level chain 2 h 28 min beside it. `make checksums` writes `runs/checksums.txt`, the SHA-256 of every level's netlist, stage databases and GDS (with the GDS dates set to zero), and `make checksums-compare` compares a build folder with it, so that a rebuild on another machine can be compared with R70's (release 1.0's placement and post-tree repair databases may differ in one cell's flip, see `runs/r70_signoff_all.rst`). Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
 You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -241,12 +243,12 @@ Open points of release 1.4, each written down with its figure:
 - The repair after the tree strings chains of up to 50 repair buffers on side branches, which the flow removes after each setup repair (12 chains and 255 buffers after R56's tree). The removal is a workaround, and it can leave a fanout miss for the next repair (R54).
 - Neither the density of the layers nor the kit's extra DRC rules were checked, as for releases 1.0 to 1.3. No fault simulation or scan pattern set was made for the new netlist.
 - The speed grade's floorplan, placement, spare-group, repair-after-the-tree and global-route scripts repeat most of release 1.0's scripts and of release 1.2's spare-group code (`duplicates` lists them). Moving the shared parts into the flow library would change the stamps of every released stage, so they were left.
-- `make signoff` was not run as one command. In turn its levels take about four hours here, so the level targets ran as R56 to R61 show, and `make grade125-compare-release13`'s commands were run by hand against R47's release 1.3 views.
+- `make signoff` from an empty build folder (R70) rebuilt the speed grade to R56's databases and GDS, signed it off and ran `make grade125-compare-release13` (0 of 295 pins differ from release 1.3's abstract); the target itself failed on a make fault of the low-power build (Release 1.5 below).
 - The shared own checks (clock, current, TopMetal2, correlation, margin, scan, reset) are shown failing on bad inputs of release 1.0's data; on the speed grade only its own two cases are run.
 
 ## Release 1.5, the low-power build
 
-Release 1.5 is release 1.3's function at 115 MHz with the power planned from the workload's activity, implemented anew from synthesis to GDS as a level of its own, `coypu_hcu_lp`, on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3 (and of release 1.4 where 115 MHz is enough). `make lp-signoff THREADS=8` in a clean checkout on commit aeb3895 (run R69, with a copy of R68's build folder, so no stage was rebuilt) ended with SIGNOFF PASS on `signoff/coypu_hcu_lp.toml`, with the lock, the bench, the faults (34 of 34), the goals (power among them) and the record among the passed checks, and every own check passed. R68 had written the figures to `runs/signoff.csv`. The design plan (Low-power build) gives the breakdown of release 1.3's power, every gate with its registers and enable, the expected saving, the tree for the gates, the enable budget and the test enables; the run record is `runs/r62_lp.rst`.
+Release 1.5 is release 1.3's function at 115 MHz with the power planned from the workload's activity, implemented anew from synthesis to GDS as a level of its own, `coypu_hcu_lp`, on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3 (and of release 1.4 where 115 MHz is enough). `make lp-signoff THREADS=8` in a clean checkout on commit aeb3895 (run R69, with a copy of R68's build folder, so no stage was rebuilt) ended with SIGNOFF PASS on `signoff/coypu_hcu_lp.toml`, with the lock, the bench, the faults (34 of 34), the goals (power among them) and the record among the passed checks, and every own check passed. R68 had written the figures to `runs/signoff.csv`. Run R70 rebuilt it in `make signoff` from an empty build folder to R68's databases and GDS, byte for byte, and signed it off again (SIGNOFF PASS, 30 passed). The design plan (Low-power build) gives the breakdown of release 1.3's power, every gate with its registers and enable, the expected saving, the tree for the gates, the enable budget and the test enables; the run record is `runs/r62_lp.rst`.
 
 ![Routed layout of the low-power build (run R66)](runs/lp_layout.png)
 
@@ -261,11 +263,12 @@ Release 1.5 is release 1.3's function at 115 MHz with the power planned from the
 
 The full breakdowns by unit, tree level and register group are `runs/lp_power_release13.rst` and `runs/lp_power_release15.rst` (`make lp-power`, which writes them from the two sign-off runs). The RTL change is `lp/rtl.patch`, applied to a copy of release 1.3's patched sources under `build/lp/src`: 51 clock gates behind `hcu_clock_gate` on the lanes' input, read and fetch stages, the corrector's six stages, the window's check and output data, the macro read words, the histogram pipeline, the table access pipeline, the bridge's copied access and response and the fabric slave's held address, data and read data, with `scan_en` as their test enable, and nine new flag flip-flops. The registers, ports, `ID`, wait states and the 10-cycle latency are release 1.3's. The flow runs the speed grade's floorplan, placement, spare, repair and global-route scripts with this level's settings (`flow/coypu_hcu_lp/`), with a tree script of its own and a last stage that routes again any net whose extraction leaves a pin open.
 
-    make lp-signoff          # synthesis to GDS, signoff/coypu_hcu_lp.toml, views, their comparison, own checks, power breakdown
+    make lp-signoff          # synthesis to GDS, signoff/coypu_hcu_lp.toml, views, their comparison, own checks
+    make lp-power            # power breakdowns of release 1.3 and 1.5, after both sign-off runs
     make lp-bench            # the locked bench on the low-power copy, with the lock (run in CI)
     make lp-lockstep         # release 1.3's RTL and this build's side by side, every output compared (run in CI)
     make check-lp-gating     # each gate's open fraction on the workload against flow/checks/gating_limits.tsv
-    make lp-compare-release13 lp-power lp-views lp-compare-views lp-report-paths lp-picture lp-bad-inputs
+    make lp-compare-release13 lp-views lp-compare-views lp-report-paths lp-picture lp-bad-inputs
 
 | Run | What ran | Result |
 |---|---|---|
@@ -275,11 +278,14 @@ The full breakdowns by unit, tree level and register group are `runs/lp_power_re
 | R67 | `make lp-signoff` on R66's layout, stopped | one spare gate's input open in the extraction |
 | R68 | reroute stage on R66's layout, `make lp-signoff RECORD=--record` | SIGNOFF FAIL on one fault alone (the gating check's target had remade the copy that held the mutant); 29 passed; views written, 0 of 295 pins differ from release 1.3's abstract; own checks passed |
 | R69 | `make lp-signoff THREADS=8` on aeb3895 in a clean checkout with a copy of R68's build folder | SIGNOFF PASS, see above |
+| R70 | `make signoff THREADS=8 RECORD=--record` from an empty build folder on e0f27d4, every level | SIGNOFF PASS, 30 passed (faults 34 of 34); every stage database, the netlist and the GDS identical to R68's; views and own checks passed; the power breakdown step failed (release 1.3's sign-off not yet run by the other chain), and passed when run after R70 |
+| R71 | sign-off's record check on R70's folder, every configuration (`--only` the groups that give the figures, and record) | record 14 of 14 within 2 % of `runs/signoff.csv` on each; SIGNOFF PARTIAL |
 
 Open points of release 1.5, each written down with its figure:
 
-- `make signoff` was not run as one command from an empty build folder. It now runs the release chain and the new levels side by side (`SIGNOFF_RELEASES`, `SIGNOFF_LEVELS`), which should take about three hours here; the low-power level came together too late in the session for that run, so releases 1.0 to 1.4 were not rebuilt from an empty folder and their byte-identity with R47 and R56 was not shown again. No released stage's inputs changed, and their databases in R47's folder are R47's own.
-- Release 1.5's layout was built in a second checkout and its final database copied into R47's build folder, and R69 signed it off in a third; `make lp` from an empty folder rebuilds it from committed files, but that was not run as one sequence.
+- R70 rebuilt every level from committed files in one `make signoff` from an empty build folder, release 1.5 included, to the databases and GDS of R47, R56 and R68, and every configuration passed. But `make signoff` ran the power breakdown in the low-power chain before release 1.3's sign-off existed, and exited 0 with that step failed. Both faults are fixed, and `make signoff` on the fixed Makefile from an empty build folder is still to be run (about 3 h 20 min here).
+- With `RECORD=--record`, sign-off writes the record and does not compare it, so the record check is not applicable in R70. The file that R70 wrote equals the committed one, and R71 ran the record check on R70's folder with only the groups that give its figures (14 of 14 passed).
+- Release 1.0's placement and post-tree repair databases come out in one of two forms from run to run, differing in one cell's flip; the next stage's database is the same (`runs/r70_signoff_all.rst`). The cause in the detailed placer was not looked for.
 - The leaf buffers that the tree script adds are `sg13g2_buf_16` cells (702 of them), and the clock group rose from 5.99 mW in R62 to 8.55 mW. The deepest gated branch is 15 levels, against 16 in release 1.3. A smaller leaf buffer was not tried.
 - The largest near-critical optimism at global route was 0.341 ns against the route margin of 0.3 ns (no endpoint failed after extraction), so by the speed grade's rule the margin would be 0.4 ns; the flow was not rerun with it.
 - No formal comparison of the two RTL versions exists. Their equality rests on the lockstep test (random stimulus, outputs only, `scan_en` and `test_mode` low) and on the 33 mutants that the bench catches.
