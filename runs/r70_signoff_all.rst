@@ -3,7 +3,7 @@ R70 and R71: every level from an empty build folder
 
 Run R70 was ``make signoff THREADS=8 RECORD=--record`` as one command, in a fresh clone of main on commit e0f27d4, with ``build/`` linked to a new, empty folder. It started at 08:33 and ended at 11:53, and no input of any stage changed while it ran. Beside it ran only ``cmp`` of finished databases and the checksum script of this record, for seconds on one core each. Run R71 was sign-off's record check on R70's build folder, after R70 had ended (see Record below).
 
-R70 built every level from synthesis to GDS, ECOs included, and every one of the six configurations ended with SIGNOFF PASS. Every level's final database and GDS is byte-identical to the one that it was released with. ``make signoff`` itself should have failed, since one step of the low-power target failed (a make fault, below), but it exited 0, because of a second make fault. Both faults are fixed in the Makefile on the next commit. So the run does not count as the one command that signs off every level: that run has to be made again from an empty folder.
+R70 built every level from synthesis to GDS, ECOs included, and every one of the six configurations ended with SIGNOFF PASS. Every level's final database and GDS is byte-identical to the one that it was released with. ``make signoff`` itself should have failed, since one step of the low-power target failed (a make fault, below), but it exited 0, because of a second make fault. Both faults are fixed in the Makefile in commit 91cc03a. So the run does not count as the one command that signs off every level: that run has to be made again from an empty folder.
 
 Times
 -----
@@ -87,7 +87,7 @@ Verdicts
 
 The lock, bench and goals passed in every run. Releases 1.0 and 1.2 list no faults of their own in their configurations, as released. With ``--record``, sign-off writes the figures to ``runs/signoff.csv`` and does not compare them, so the record check was not applicable in every R70 run. ``git diff runs/signoff.csv`` after the run was empty: every figure that the six runs wrote equals the committed row.
 
-Every other step of the six level targets passed: the views, and every own check within its target, that is the clock, current, TopMetal2, scan and reset checks of each level, the correlation and margin checks of releases 1.0, 1.4 and 1.5 (the levels whose stages before routing are their own), release 1.0's outline check, the register-file hold proofs, the speed grade's pipeline proofs, both new levels' floorplan checks against release 1.0's floorplan, and the low-power build's gating and lockstep checks. The own checks regenerated the committed correlation and margin records unchanged (``git status`` was clean after the run). The targets after the chains passed: release 1.4's and release 1.5's LEF against release 1.3's abstract, 295 LEF pins and 295 block terminals each, none differing, same size; 21 of 21 bad inputs of release 1.0's own checks, 2 of 2 of the speed grade's and 20 of 20 of the low-power build's were caught.
+Every other step of the six level targets passed: the views, and every own check within its target, that is the clock, current, TopMetal2, scan and reset checks of each level, the correlation and margin checks of releases 1.0, 1.4 and 1.5 (the levels whose stages before routing are their own), release 1.0's outline check, the register-file hold proofs, the speed grade's pipeline proofs, both new levels' floorplan checks against release 1.0's floorplan, and the low-power build's gating and lockstep checks. The own checks regenerated the committed correlation and margin records unchanged (``git status`` was clean after the run). The targets after the chains passed: release 1.4's and release 1.5's LEF against release 1.3's abstract, 295 LEF pins and 295 block terminals each, none differing, same size; 21 of 21 bad inputs of the own checks of releases 1.0 to 1.3, 2 of 2 of the speed grade's and 20 of 20 of the low-power build's were caught.
 
 Report lines::
 
