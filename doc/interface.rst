@@ -128,7 +128,7 @@ Every quantity below is an integer. ``>>>`` is an arithmetic right shift (roundi
 5. Corrected time: ``time = coarse * 8192 + (center >> 3) - walk``. Its range is -65535 to 131071, so 19 bits hold it.
 6. Window: the hit is delivered if ``win_low <= time <= win_high`` and ``-65536 <= time <= 65535``. The bounds are the lane's two 17-bit two's complement window registers. The output carries ``time[16:0]``.
 
-A hit that the window drops increments the lane's drop counter, which stops at 65535.
+A hit sampled at edge *n* that the window drops increments the lane's drop counter at edge *n* + 10, the edge after which it would have been driven. The counter stops at 65535.
 
 Histogram
 ---------
@@ -151,7 +151,7 @@ The uniform center of bin *i* (``fine`` = *i*) is ``(2 * i + 1) * 512``, which i
 Rebuild
 -------
 
-A write of a nonzero lane mask to ``REBUILD`` starts a rebuild. The engine rebuilds lane 0 first if its bit is set, then lane 1. A start while a rebuild or the initialization is running is ignored, and sets ``STATUS.START_IGNORED``. A mask of zero does nothing.
+A write of a nonzero lane mask to ``REBUILD`` starts a rebuild. The engine rebuilds lane 0 first if its bit is set, then lane 1. A start while a rebuild or the initialization is running is ignored, and sets ``STATUS.START_IGNORED``. A rebuild runs up to the edge at which ``BUSY`` falls, one edge before the edge at which ``DONE`` is set, so a start performed (see AHB-Lite slave) at the edge at which ``DONE`` is set starts a new rebuild and leaves ``START_IGNORED`` clear. A mask of zero does nothing.
 
 For each lane the engine processes channels 0 to 15 in order, each in three steps.
 
@@ -304,14 +304,14 @@ In the control region, the registers below are mapped. Any other address in 0x00
      - 0x7FFF
      - as ``THR0_HIGH``, for lane 1
 
-A read of a staged or committing register returns the committed setting, not the staged word. Unused bits of every register read 0 and ignore writes. A write to a read-only register (``ID``, ``FULL``) is ignored and answered OKAY.
+A read of a staged or committing register returns the committed setting, not the staged word. Unused bits of every register read 0 and ignore writes, except that a staged write keeps its whole word (see Settings wider than 32 bits). A write to a read-only register (``ID``, ``FULL``) is ignored and answered OKAY.
 
 With the reset values, the window is fully open, and each lane's thresholds put every TOT below 0x7FFF in segment 0 with ``t = tot``.
 
 Settings wider than 32 bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A window, a lane's thresholds and a coefficient entry are written whole. The low word is written first and is only staged. The write of the high word commits the new setting, made of the staged word and the high word, in one cycle. All staged writes share one staging register (reset value 0), so the two words of one setting must be written back to back. A commit takes whatever the staging register holds, even a word staged for another setting. A staged word that is never followed by its commit changes nothing. In each case a hit uses either the old setting or the new one, never a mix, and a window is never empty or half-moved between two writes.
+A window, a lane's thresholds and a coefficient entry are written whole. The low word is written first and is only staged. The write of the high word commits the new setting, made of the staged word and the high word, in one cycle. All staged writes share one staging register (reset value 0), so the two words of one setting must be written back to back. It holds the whole 32-bit word of the last staged write, whichever register that was written to, and a commit takes the bits that it needs from that word, even a word staged for another setting: a ``WIN0_LOW`` word committed by ``THR0_HIGH`` gives ``thr2`` from its bits [30:16]. A staged word that is never followed by its commit changes nothing. In each case a hit uses either the old setting or the new one, never a mix, and a window is never empty or half-moved between two writes.
 
 Coefficient entry *e* (index ``{channel, seg}``) of lane *l* has its low word at ``0x0400 + 0x200 * l + 8 * e`` (entry bits [31:0]) and its high word 4 bytes above it (bits [63:32]). A read of either word returns that half of the stored entry.
 
@@ -339,7 +339,7 @@ The memories of a lane are shared. Their users take turns in the order below, an
    * - coefficient table
      - the hit sampled in the previous cycle; an AHB read or commit
 
-So a table access needs a cycle in which the lane has no hit one cycle past its sampling edge, except a read of the shadow bank, which only waits for the engine's pass 1 copies. The engine's pass 1 needs only the histogram to be free. A table access that has not been served within 256 core cycles, counted from the cycle after the core takes the transfer, is answered with ERROR and sets ``STATUS.TIMEOUT``, so a lane at full load can never hang the bus. An access served in the last of those cycles completes normally. The engine holds its step while the bus uses the shadow bank, so neither is lost.
+So a table access needs a cycle in which the lane has no hit one cycle past its sampling edge, except a read of the shadow bank, which only waits for the engine's pass 1 copies. The engine's pass 1 needs only the histogram to be free. A table access that is not served in its 256 core cycles (see AHB-Lite slave) is answered with ERROR and sets ``STATUS.TIMEOUT``, so a lane at full load can never hang the bus. The engine holds its step while the bus uses the shadow bank, so neither is lost.
 
 An AHB read of a histogram word goes through the lane's read-modify-write pipeline. It sees every increment of the hits that were sampled before it took its slot and none of the later ones. A read of a word that the engine is changing returns the word either before or after the engine's write, and which one is free.
 
@@ -355,7 +355,7 @@ Core reset
 
 After the release the core initializes its memories for 512 cycles. Both histograms are cleared, both banks of every center table get uniform centers, and both coefficient tables are cleared. Hits are ignored during this time. Count the rising ``clk`` edges from the first one at which ``rst_n`` is high with its setup time met, as edge 1. A hit sampled at edge 514 or earlier is ignored, and a hit sampled at edge 515 or later is accepted. In silicon the count can be one edge later, because ``rst_n`` is asynchronous.
 
-While the core is in reset or initializing, the AHB slave answers every transfer with ERROR, and a transfer waiting for the core ends with ERROR. This is seen within three ``hclk`` cycles of ``rst_n`` falling. Once initialization is done the fabric side sees the core ready after at most three ``hclk`` cycles.
+While the core is in reset or initializing, the AHB slave answers every transfer with ERROR, and a transfer waiting for the core ends with ERROR. Count the rising ``hclk`` edges after ``rst_n`` falls from 1. The slave sees the core not ready after edge 2 and gives the two-cycle ERROR response to every transfer whose acknowledge it has not seen by then: ``hresp`` rises after edge 3 for a transfer sampled at edge 2 or earlier except a write sampled at edge 2, after edge 4 for that write, and after the sampling edge for a transfer sampled at edge 3 or later. So the response of a transfer already under way ends at edge 5, or at edge 6 for that write. In silicon the synchronizer's first stage can miss the fall by one edge, and each of these edges is then one later. Once initialization is done the fabric side sees the core ready after at most three ``hclk`` cycles.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -369,9 +369,13 @@ AHB-Lite slave
 
 The slave samples an address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. It answers an IDLE or BUSY transfer, or one without ``hsel``, with a zero-wait OKAY. ``hwrite`` low is a read.
 
-Every accepted transfer that reaches the core is answered after a few wait states while ``hreadyout`` is low: five for a register read and six for a register write, and more for a table access that waits for its slot. A transfer is answered with a two-cycle ERROR response (``hresp`` high in both cycles, ``hreadyout`` low in the first) in each of these cases: ``hsize`` is not 2, ``haddr[1:0]`` is not 0, the address is unmapped, it is a write to the histogram or a center table, the core is in reset or initializing, or a table access timed out. Only the timeout is found by the core, and the rest are found by the slave without involving the core.
+Every accepted transfer that reaches the core is answered after a few wait states while ``hreadyout`` is low: five for a register read, six for a register write, seven for a table read and eight for a coefficient commit, and more for a table access that has to wait (see Shared memories). A transfer is answered with a two-cycle ERROR response (``hresp`` high in both cycles, ``hreadyout`` low in the first) in each of these cases: ``hsize`` is not 2, ``haddr[1:0]`` is not 0, the address is unmapped, it is a write to the histogram or a center table, the core is in reset or initializing, or a table access timed out. Only the timeout is found by the core, and the rest are found by the slave without involving the core.
 
 ``hrdata`` is zero except in the last cycle of an OKAY read. The slave never answers one transfer with the result of another.
+
+The slave raises the bridge's request at rising ``hclk`` edge *H*, the first edge after the edge that samples the address phase for a read and the second for a write. Let *F* be the first rising ``clk`` edge after *H*. The core's two-flop synchronizer takes the request at edges *F* and *F* + 1, and the bridge starts the access at *F* + 2. A register write is performed at *F* + 3, and a register read returns the register as it stands after edge *F* + 2. A table access that needs its lane's slot (every one but a read of the shadow bank) is served if its lane samples no hit at one of the 256 edges *F* + 3 to *F* + 258, and otherwise is answered with ERROR and sets ``STATUS.TIMEOUT``. When *F* follows *H* too closely for the request to meet the synchronizer's setup time, the request is taken one edge later, and each of these edges is one later. In a simulation without delays the request always meets it.
+
+This holds when the address phase is sampled two or more ``hclk`` edges after the edge that completes the previous transfer served by the core. The slave raises a new request only once it has seen the previous acknowledge fall, so a transfer that follows more closely can reach the core later.
 
 Interrupt
 ---------
@@ -400,10 +404,12 @@ Requests that meet
      - see Shared memories
    * - a write to ``STATUS`` clearing ``DONE`` and the end of a rebuild in the same cycle
      - ``DONE`` is set
-   * - a write to ``DROP0`` or ``DROP1`` and a dropped hit in the same cycle
+   * - a write to ``DROP0`` or ``DROP1`` performed at the edge at which a dropped hit is counted (see Correction arithmetic)
      - the counter is cleared and the hit is not counted
-   * - a start of a rebuild while one runs
+   * - a start of a rebuild while one runs (see Rebuild for its last edge)
      - ignored, ``START_IGNORED`` is set
+   * - a write to ``MIN_COUNT`` while a rebuild runs
+     - each channel compares its *N* with ``MIN_COUNT`` as it stands one edge after the end of its pass 1, the edge at which its full flag is cleared: the new value applies to the channels whose pass 1 ends at or after the edge before the one at which the write is performed, and the old value to the others
    * - an AHB transfer and a core reset
      - ERROR if the core's acknowledge has not been seen when the slave sees the core not ready, OKAY with the result if it has
    * - an AHB transfer and a fabric reset

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 7679b87..5d323d1 100644
+index 362c9f6..62dca70 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -227,12 +227,12 @@ In the control region, the registers below are mapped. Any other address in 0x00
@@ -26,7 +26,7 @@ index 7679b87..5d323d1 100644
  
  AHB-Lite slave
  --------------
-@@ -376,7 +376,33 @@ Every accepted transfer that reaches the core is answered after a few wait state
+@@ -380,7 +380,33 @@ This holds when the address phase is sampled two or more ``hclk`` edges after th
  Interrupt
  ---------
  
@@ -61,7 +61,7 @@ index 7679b87..5d323d1 100644
  
  Requests that meet
  ------------------
-@@ -400,6 +426,18 @@ Requests that meet
+@@ -404,6 +430,18 @@ Requests that meet
       - see Shared memories
     * - a write to ``STATUS`` clearing ``DONE`` and the end of a rebuild in the same cycle
       - ``DONE`` is set
@@ -77,6 +77,6 @@ index 7679b87..5d323d1 100644
 +     - ``irq`` stays high
 +   * - the end of a rebuild and a full flag being set or cleared in the same cycle
 +     - each source acts as it would alone: ``DONE`` at that edge, the flag one edge later
-    * - a write to ``DROP0`` or ``DROP1`` and a dropped hit in the same cycle
+    * - a write to ``DROP0`` or ``DROP1`` performed at the edge at which a dropped hit is counted (see Correction arithmetic)
       - the counter is cleared and the hit is not counted
-    * - a start of a rebuild while one runs
+    * - a start of a rebuild while one runs (see Rebuild for its last edge)

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5d323d1..f720ccd 100644
+index 62dca70..6876d02 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -135,9 +135,36 @@ Histogram
@@ -21,7 +21,7 @@ index 5d323d1..f720ccd 100644
 +
 +The bit is written together with the interrupt enables, so write bit 2 back unchanged when you change ``IRQ_EN`` or ``FULL_IRQ_EN``. A core reset clears it, and a fabric reset leaves it as it is.
 +
-+The bit acts in the ``clk`` domain, from the edge at which the core performs the ``CTRL`` write, and each hit follows the value that the bit has in the cycle in which the hit's word is updated. Because the write crosses from ``hclk`` through the bus bridge, you know that edge only to within one ``clk`` cycle. Let *H* be the second rising ``hclk`` edge after the edge that samples the write's address phase, and let *F* be the first rising ``clk`` edge after *H*. A hit is then counted as follows.
++The bit acts in the ``clk`` domain, from the edge *F* + 3 at which the core performs the ``CTRL`` write (see AHB-Lite slave for *H* and *F*), and each hit follows the value that the bit has in the cycle in which the hit's word is updated. Because the write crosses from ``hclk`` through the bus bridge, you know that edge only to within one ``clk`` cycle. A hit is then counted as follows.
 +
 +.. list-table:: Hits around a write that sets or clears ``HIST_FREEZE``
 +   :header-rows: 1
@@ -35,9 +35,9 @@ index 5d323d1..f720ccd 100644
 +   * - *F* + 2 or later
 +     - the new value says
 +
-+The slave raises the bridge's request at *H*. The core's two-flop synchronizer takes the request at edges *F* and *F* + 1, the bridge starts the access at *F* + 2, and the register is written at *F* + 3. A hit sampled at edge *n* has its word updated at edge *n* + 3 with the bit as edge *n* + 2 left it, so the new value applies from the hit sampled at *F* + 1. When *F* follows *H* too closely for the request to meet the synchronizer's setup time, the request is taken one edge later and the new value applies from *F* + 2. In a simulation without delays the request always meets it, so there the new value applies exactly from the hit sampled at *F* + 1.
++A hit sampled at edge *n* has its word updated at edge *n* + 3 with the bit as edge *n* + 2 left it, so the new value applies from the hit sampled at *F* + 1, or from *F* + 2 when the request misses the synchronizer's setup time. In a simulation without delays it applies exactly from the hit sampled at *F* + 1.
 +
-+This holds when the write's address phase is sampled two or more ``hclk`` edges after the edge that completes the previous transfer served by the core. The slave raises a new request only once it has seen the previous acknowledge fall, so a write that follows more closely can reach the core later. For such a write, hits sampled up to edge *F* still follow the old value and hits sampled after the write's response follow the new one, and the hits in between are free.
++For a write that follows the previous transfer more closely than the AHB-Lite slave section allows, hits sampled up to edge *F* still follow the old value and hits sampled after the write's response follow the new one, and the hits in between are free.
  
  Center tables
  -------------
@@ -56,7 +56,7 @@ index 5d323d1..f720ccd 100644
     * - 0x008
       - ``STATUS``
       - RO, W1C
-@@ -414,6 +441,8 @@ Requests that meet
+@@ -418,6 +445,8 @@ Requests that meet
       - Outcome
     * - hits to one histogram word (either half) in consecutive cycles, with engine and AHB operations between them
       - each counted exactly once
