@@ -518,3 +518,27 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      -
      -
      -
+   * - R72
+     - every level, make signoff THREADS=8 RECORD=--record from an empty build folder on 0488c0d: SIGNOFF PASS on all six configurations (29, 31, 30, 31, 30 and 30 passed), longest set_max_delay 8.0 ns on each against the new 8.0 ns bar; all 58 files equal to runs/checksums.txt; own checks, comparisons, power breakdown and 43 bad inputs passed; exit 0, 2 h 29 min
+     - +0.146 to +0.402 over the six levels
+     - 0
+     - / +0.027 to +0.079
+     - 0
+     - 0 router markers, DRC and LVS pass on every level
+     - 32,918 to 35,210 placed
+   * - R73
+     - delay-free simulation probe of the interface's edges on the RTL of releases 1.0, 1.3 and 1.5 at 115 MHz and 1.4 at 125 MHz, not kept in the repository: the figures of the interface's AHB-Lite slave, Rebuild, Core reset and Correction arithmetic sections (commit 5f24a6e lists them)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R74
+     - sign-off's record check on R72's folder, each configuration with only the groups that give its figures: record 14 of 14 on each, SIGNOFF PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -

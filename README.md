@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5.** Run R70, `make signoff THREADS=8 RECORD=--record` as one command from an empty build folder on commit e0f27d4, rebuilt every level from synthesis to GDS, ECOs included, and ended with SIGNOFF PASS on all six configurations, with each level's final database and GDS byte-identical to the one that it was released with (R47, R56, R68), every own check passed and every target after the two chains passed (`runs/r70_signoff_all.rst`; `runs/checksums.txt` lists the files). The command itself is not yet clean: one step of the low-power target, the power breakdown, read release 1.3's sign-off before the other chain had made it and failed, and a second make fault let `make signoff` exit 0 all the same. Both are fixed in commit 91cc03a, and a run of the fixed Makefile from an empty build folder has not been made. Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: signed off, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5.** Run R72, `make signoff THREADS=8 RECORD=--record` as one command from an empty build folder on commit 0488c0d, rebuilt every level from synthesis to GDS, ECOs included, ended with SIGNOFF PASS on all six configurations, passed every own check and every target after the two chains, and exited 0 (`runs/r72_signoff_all.rst`). All 58 files of `runs/checksums.txt`, every level's netlist, stage databases and GDS, came out byte-identical to R70's, and R70's final databases and GDS are those that each level was released with (R47, R56, R68; `runs/r70_signoff_all.rst`). Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -67,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/coypu_hcu.toml --only lock,design,bench,mutants,coverage`, `signoff run signoff/coypu_hcu_eco1.toml --only lock,design,bench` on the release 1.1 patched copy (`make eco1-bench`), `signoff run signoff/coypu_hcu_eco2.toml --only lock,design` (`make eco2-lock`; with no lock folder beside the project the lock has nothing to compare, and the design group keeps the run from judging nothing), `signoff run signoff/coypu_hcu_eco3.toml --only lock,design,bench` on the release 1.3 patched copy (`make eco3-bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies and the floorplan targets), and `signoff run --early` on the placed database. For the speed grade it runs `signoff run signoff/coypu_hcu_125.toml --only lock,design,bench` on its patched copy (`make grade125-bench`), its pipeline proofs (`make check-grade125-proofs`), its flow through global placement with the same checks and the floorplan check against release 1.0's floorplan (`make grade125-flow-ci`), and `signoff run --early` on its placed database (`make grade125-early`). For the low-power build it runs `signoff run signoff/coypu_hcu_lp.toml --only lock,design,bench` (`make lp-bench`), the lockstep test (`make lp-lockstep`), its flow through global placement with the same checks (`make lp-flow-ci`) and `signoff run --early` on its placed database (`make lp-early`). `make ci` took 664 s in all in a clean clone with an empty HOME on commit f895f6b, while a layout run shared the machine.
 
-`make signoff` builds release 1.0's floorplan, then runs two chains side by side, the releases (`release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff`, each ECO starting from the release before it) and the new levels (`grade125-signoff`, `lp-signoff`), with their logs in `build/signoff_releases.log` and `build/signoff_levels.log`. It then runs what reads both chains' results, both levels' comparisons with release 1.3's views and the low-power build's power breakdown (`make lp-power`), and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included: in run R70 that took 3 h 20 min here, the release chain 3 h 8 min and the level chain 2 h 28 min beside it. `make checksums` writes `runs/checksums.txt`, the SHA-256 of every level's netlist, stage databases and GDS (with the GDS dates set to zero), and `make checksums-compare` compares a build folder with it, so that a rebuild on another machine can be compared with R70's (release 1.0's placement and post-tree repair databases may differ in one cell's flip, see `runs/r70_signoff_all.rst`). Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
+`make signoff` builds release 1.0's floorplan, then runs two chains side by side, the releases (`release10-signoff`, `eco1-signoff`, `eco2-signoff`, `eco3-signoff`, each ECO starting from the release before it) and the new levels (`grade125-signoff`, `lp-signoff`), with their logs in `build/signoff_releases.log` and `build/signoff_levels.log`. It then runs what reads both chains' results, both levels' comparisons with release 1.3's views and the low-power build's power breakdown (`make lp-power`), and the bad inputs of the own checks, and fails if any of them failed. From an empty build folder it rebuilds every level to GDS, ECOs included: in run R72 that took 2 h 29 min, the release chain 2 h 18 min and the level chain 1 h 46 min beside it (3 h 20 min in R70, on another machine of the same kind). `make checksums` writes `runs/checksums.txt`, the SHA-256 of every level's netlist, stage databases and GDS (with the GDS dates set to zero), and `make checksums-compare` compares a build folder with it, so that a rebuild on another machine can be compared with R70's (R72 matched all 58; release 1.0's placement and post-tree repair databases have come out with one cell flipped in R47, see `runs/r70_signoff_all.rst`). Each level's target runs on its own too, and `make release10-signoff` rebuilds release 1.0 from a clean checkout to GDS and runs its sign-off and the project's own checks (`make own-checks`). From an empty build folder it took 65 minutes on 8 threads in run R26: 22 to the filled layout, 15 for the ECO, 23 for the sign-off run (73 minutes in run R27, which shared the machine for a while). `make signoff RECORD=--record` also renews `runs/signoff.csv`. `make views` writes the hand-off views into `build/views/`: GDS, LEF, netlist, SPEF and Liberty per corner (each corner from a session of its own, without the ports' driving cells), and the constraints of each mode as applied to the final layout (`coypu_hcu.func.sdc`, `coypu_hcu.shift.sdc`). `make signoff` builds them first. `make compare-views` compares the Liberty models and the LEF with the block's own timing and layout, and `make report-paths` lists the worst setup and hold paths with the place of every cell; both are reports, not checks. Run every target with the same `THREADS`, because the thread count is part of each stage's stamp and a change reruns the stage. Each stage is rerun only when the content of its inputs changes, and `build/` can be a link to a cache folder.
 
 You need these tools on the path: Yosys (with `read_slang`), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3, GNU make, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off.
 
@@ -107,7 +107,7 @@ Open points, each written down with its figure:
 - The taps of the clock tree stand in the west opening, so branches into the crossing channel first run below the second center tables (review item C5). The clock figures are within their limits.
 - The global-route estimate reads short nets heavy (about twice the extracted capacitance under 2 fF); its effect on timing is judged by the setup margin check, which passes.
 - The fabric reset is released synchronously to `hclk` and resets the fabric flip-flops directly, unlike the plan's synchronizer, so that the first transfer after it is answered rather than lost.
-- The locked limits leave out the shift-mode port budgets, the drivers and loads, the scan budgets, `max_delay_ns` and the `rst_n` crossing. The project's sign-off configuration adds them, but nothing locks them.
+- The locked limits leave out the shift-mode port budgets, the drivers and loads, the scan budgets, `max_delay_ns` and the `rst_n` crossing. The project's sign-off configurations add them, but nothing locks them. `max_delay_ns = 8.0`, the design plan's bound on every crossing, is in all six configurations; in run R72 each level's longest `set_max_delay` was 8.0 ns and passed it.
 - The power grid leaves out four VSS vias between Metal5 and TopMetal1 (PDN-0110 in the floorplan log), where the core's Metal5 stripes at y = 599.1, 636.9, 674.7 and 712.5 um meet the TopMetal1 strap at x = 866.4 um. pdngen ends those stripes 0.24 um short of the coefficient tables' west edge (866.72 um), so they overlap the strap by only 0.08 um, less than the 0.42 um TopVia1 cut, and each stripe still reaches the three VSS straps farther west. Run R35's IR solution of release 1.0 gives a worst VSS rise of 0.98 mV (0.08 %), and at most 0.69 mV within 20 um of the four sites. A probe that repeated the same VSS solve on a copy of the final layout with the four vias added (not kept in the repository) changed no pin voltage at the solution's 1 uV resolution, because the solve holds every TopMetal1 strap at 0 V, and with the straps fed only at the die edge the vias moved the worst rise by 5 uV. The vias are missing in releases 1.1 and 1.2 too.
 
 ## Release 1.1
@@ -238,17 +238,17 @@ The registers, the ports and their behavior are release 1.3's, and only the rebu
 Open points of release 1.4, each written down with its figure:
 
 - Two mutants change nothing that the locked bench sees at the ports (the product's first valid left out of the reset, and the divider started for a uniform channel), so the pipeline proofs catch them instead of the bench. A third, lane 1 taking lane 0's initialization address, is equivalent and is not kept (verification notes, Release 1.4).
-- The wait states of a register read (five) and a write (six) at 125 MHz are derived from the RTL's stages, not measured: the locked bench bounds them without counting them.
+- The locked bench bounds the wait states at 125 MHz without counting them. Run R73, a delay-free simulation probe that is not kept in the repository, counted them on the speed grade's RTL (register read five, write six, table read six or seven, commit seven or eight, as the phase gives).
 - `ID` reads as in release 1.3, so software cannot tell the speed grade from release 1.3.
 - The repair after the tree strings chains of up to 50 repair buffers on side branches, which the flow removes after each setup repair (12 chains and 255 buffers after R56's tree). The removal is a workaround, and it can leave a fanout miss for the next repair (R54).
 - Neither the density of the layers nor the kit's extra DRC rules were checked, as for releases 1.0 to 1.3. No fault simulation or scan pattern set was made for the new netlist.
 - The speed grade's floorplan, placement, spare-group, repair-after-the-tree and global-route scripts repeat most of release 1.0's scripts and of release 1.2's spare-group code (`duplicates` lists them). Moving the shared parts into the flow library would change the stamps of every released stage, so they were left.
-- `make signoff` from an empty build folder (R70) rebuilt the speed grade to R56's databases and GDS, signed it off and ran `make grade125-compare-release13` (0 of 295 pins differ from release 1.3's abstract); the target itself failed on a make fault of the low-power build (Release 1.5 below).
+- `make signoff` from an empty build folder (R72) rebuilt the speed grade to R56's databases and GDS, signed it off and ran `make grade125-compare-release13` (0 of 295 pins differ from release 1.3's abstract).
 - The shared own checks (clock, current, TopMetal2, correlation, margin, scan, reset) are shown failing on bad inputs of release 1.0's data; on the speed grade only its own two cases are run.
 
 ## Release 1.5, the low-power build
 
-Release 1.5 is release 1.3's function at 115 MHz with the power planned from the workload's activity, implemented anew from synthesis to GDS as a level of its own, `coypu_hcu_lp`, on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3 (and of release 1.4 where 115 MHz is enough). `make lp-signoff THREADS=8` in a clean checkout on commit aeb3895 (run R69, with a copy of R68's build folder, so no stage was rebuilt) ended with SIGNOFF PASS on `signoff/coypu_hcu_lp.toml`, with the lock, the bench, the faults (34 of 34), the goals (power among them) and the record among the passed checks, and every own check passed. R68 had written the figures to `runs/signoff.csv`. Run R70 rebuilt it in `make signoff` from an empty build folder to R68's databases and GDS, byte for byte, and signed it off again (SIGNOFF PASS, 30 passed). The design plan (Low-power build) gives the breakdown of release 1.3's power, every gate with its registers and enable, the expected saving, the tree for the gates, the enable budget and the test enables; the run record is `runs/r62_lp.rst`.
+Release 1.5 is release 1.3's function at 115 MHz with the power planned from the workload's activity, implemented anew from synthesis to GDS as a level of its own, `coypu_hcu_lp`, on release 1.0's outline and pins, so that it drops into the chip in the place of releases 1.0 to 1.3 (and of release 1.4 where 115 MHz is enough). `make lp-signoff THREADS=8` in a clean checkout on commit aeb3895 (run R69, with a copy of R68's build folder, so no stage was rebuilt) ended with SIGNOFF PASS on `signoff/coypu_hcu_lp.toml`, with the lock, the bench, the faults (34 of 34), the goals (power among them) and the record among the passed checks, and every own check passed. R68 had written the figures to `runs/signoff.csv`. Runs R70 and R72 rebuilt it in `make signoff` from an empty build folder to R68's databases and GDS, byte for byte, and signed it off again (SIGNOFF PASS, 30 passed). The design plan (Low-power build) gives the breakdown of release 1.3's power, every gate with its registers and enable, the expected saving, the tree for the gates, the enable budget and the test enables; the run record is `runs/r62_lp.rst`.
 
 ![Routed layout of the low-power build (run R66)](runs/lp_layout.png)
 
@@ -280,12 +280,14 @@ The full breakdowns by unit, tree level and register group are `runs/lp_power_re
 | R69 | `make lp-signoff THREADS=8` on aeb3895 in a clean checkout with a copy of R68's build folder | SIGNOFF PASS, see above |
 | R70 | `make signoff THREADS=8 RECORD=--record` from an empty build folder on e0f27d4, every level | SIGNOFF PASS, 30 passed (faults 34 of 34); every stage database, the netlist and the GDS identical to R68's; views and own checks passed; the power breakdown step failed (release 1.3's sign-off not yet run by the other chain), and passed when run after R70 |
 | R71 | sign-off's record check on R70's folder, every configuration (`--only` the groups that give the figures, and record) | record 14 of 14 within 2 % of `runs/signoff.csv` on each; SIGNOFF PARTIAL |
+| R72 | `make signoff THREADS=8 RECORD=--record` from an empty build folder on 0488c0d, every level | SIGNOFF PASS, 30 passed (faults 34 of 34); all 58 files equal to `runs/checksums.txt`; views, own checks, power breakdown and 43 bad inputs passed; exit 0 |
+| R73 | delay-free simulation probe of the interface's edges on the RTL of releases 1.0, 1.3, 1.4 and 1.5, not kept | the figures of the interface's AHB-Lite slave, Rebuild and Core reset sections, see the commit that added them (5f24a6e) |
+| R74 | sign-off's record check on R72's folder, every configuration, as R71 | record 14 of 14 within 2 % of `runs/signoff.csv` on each; SIGNOFF PARTIAL |
 
 Open points of release 1.5, each written down with its figure:
 
-- R70 rebuilt every level from committed files in one `make signoff` from an empty build folder, release 1.5 included, to the databases and GDS of R47, R56 and R68, and every configuration passed. But `make signoff` ran the power breakdown in the low-power chain before release 1.3's sign-off existed, and exited 0 with that step failed. Both faults are fixed, and `make signoff` on the fixed Makefile from an empty build folder is still to be run (about 3 h 20 min here).
-- With `RECORD=--record`, sign-off writes the record and does not compare it, so the record check is not applicable in R70. The file that R70 wrote equals the committed one, and R71 ran the record check on R70's folder with only the groups that give its figures (14 of 14 passed).
-- Release 1.0's placement and post-tree repair databases come out in one of two forms from run to run, differing in one cell's flip; the next stage's database is the same (`runs/r70_signoff_all.rst`). The cause in the detailed placer was not looked for.
+- With `RECORD=--record`, sign-off writes the record and does not compare it, so the record check is not applicable in R70 and R72. The files that they wrote equal the committed one, and R71 and R74 ran the record check on their folders with only the groups that give its figures.
+- Release 1.0's placement and post-tree repair databases have come out in one of two forms, differing in one cell's flip (R47 against R70; R72 matched R70); the next stage's database is the same (`runs/r70_signoff_all.rst`). The cause in the detailed placer was not looked for.
 - The leaf buffers that the tree script adds are `sg13g2_buf_16` cells (702 of them), and the clock group rose from 5.99 mW in R62 to 8.55 mW. The deepest gated branch is 15 levels, against 16 in release 1.3. A smaller leaf buffer was not tried.
 - The largest near-critical optimism at global route was 0.341 ns against the route margin of 0.3 ns (no endpoint failed after extraction), so by the speed grade's rule the margin would be 0.4 ns; the flow was not rerun with it.
 - No formal comparison of the two RTL versions exists. Their equality rests on the lockstep test (random stimulus, outputs only, `scan_en` and `test_mode` low) and on the 33 mutants that the bench catches.
