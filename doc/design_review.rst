@@ -396,7 +396,7 @@ The plan for the speed grade (design plan, Speed grade, 125 MHz) was reviewed fr
      - The wait states of a register read were not derived at 8.0 ns, and a window of three to four ``clk`` periods can move across an ``hclk`` edge.
      - major
      - Derived in the plan: the acknowledge rises 24 to 32 ns after the request, so it is first sampled at the third ``hclk`` edge in every phase.
-     - Not measured: the locked bench bounds the wait states without counting them
+     - Counted in run R73, a delay-free simulation probe that is not kept; the locked bench bounds the wait states without counting them
    * - G9
      - The crossing bound equals the ``clk`` period, so the old argument of one period to spare no longer holds.
      - minor

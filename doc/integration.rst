@@ -403,7 +403,7 @@ Release 1.4, the 125 MHz speed grade
 
 Release 1.4 is release 1.3's function at 125 MHz, laid out anew on release 1.0's outline (see the design plan, Speed grade, 125 MHz). Die, pins, pin order, layers and supply straps are release 1.0's, so it takes the place of releases 1.0 to 1.3 in the chip, and the floorplan, pin and layer notes above apply unchanged. Every cell is placed anew, so the clock tree, the port timing, the scan chains and the spare cells differ, and release 1.3's Liberty models, SPEF, netlist and scan patterns do not apply. ``make grade125-signoff`` writes the speed grade's views into ``build/grade125/views/``, with the same files as release 1.0's: GDS, LEF, netlist, SPEF and Liberty per corner, the chain list, and ``coypu_hcu.func.sdc`` and ``coypu_hcu.shift.sdc``.
 
-The registers, their reset values and ``ID`` are release 1.3's, so software cannot tell the speed grade from release 1.3 by reading ``ID``. A register read still takes five wait states and a write six (derived in the design plan, not measured). A rebuild of both lanes at 75 % load takes about 8,000 cycles (7,990 in the bench), against 7,638 for release 1.3, and takes 64 us at 125 MHz.
+The registers, their reset values and ``ID`` are release 1.3's, so software cannot tell the speed grade from release 1.3 by reading ``ID``. A register read still takes five wait states and a write six (derived in the design plan), and a table read six or seven and a coefficient commit seven or eight, as the phase gives (the speed grade's interface). Run R73, a delay-free simulation probe that is not kept in the repository, counted all four on the speed grade's RTL. A rebuild of both lanes at 75 % load takes about 8,000 cycles (7,990 in the bench), against 7,638 for release 1.3, and takes 64 us at 125 MHz.
 
 The pin comparison against release 1.3's abstract (run R56, ``make grade125-compare-release13``'s commands on R47's release 1.3 views) found 295 LEF pins and 295 block terminals, none differing, and the same size. The supply grid has the four VSS vias between Metal5 and TopMetal1 at the coefficient tables' west edge that releases 1.0 to 1.3 lack, since the tables stand 2.72 um further west.
 
