@@ -369,7 +369,7 @@ AHB-Lite slave
 
 The slave samples an address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. It answers an IDLE or BUSY transfer, or one without ``hsel``, with a zero-wait OKAY. ``hwrite`` low is a read.
 
-Every accepted transfer that reaches the core is answered after a few wait states while ``hreadyout`` is low: five for a register read, six for a register write, seven for a table read and eight for a coefficient commit, and more for a table access that has to wait (see Shared memories). A transfer is answered with a two-cycle ERROR response (``hresp`` high in both cycles, ``hreadyout`` low in the first) in each of these cases: ``hsize`` is not 2, ``haddr[1:0]`` is not 0, the address is unmapped, it is a write to the histogram or a center table, the core is in reset or initializing, or a table access timed out. Only the timeout is found by the core, and the rest are found by the slave without involving the core.
+Every accepted transfer that reaches the core is answered after a few wait states while ``hreadyout`` is low: five for a register read, six for a register write, seven for a table read and eight for a coefficient commit, and at least as many for a table access that has to wait (see Shared memories). A transfer is answered with a two-cycle ERROR response (``hresp`` high in both cycles, ``hreadyout`` low in the first) in each of these cases: ``hsize`` is not 2, ``haddr[1:0]`` is not 0, the address is unmapped, it is a write to the histogram or a center table, the core is in reset or initializing, or a table access timed out. Only the timeout is found by the core, and the rest are found by the slave without involving the core.
 
 ``hrdata`` is zero except in the last cycle of an OKAY read. The slave never answers one transfer with the result of another.
 
