@@ -91,7 +91,7 @@ $(STAMPS)/cts_repair.stamp: FORCE
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(STAMPS)/global_route.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/global_route.tcl $(FLOW_LIBRARY) $(SDC) --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
+	@$(STAMP) $@ flow/coypu_hcu/global_route.tcl flow/coypu_hcu/macro_diodes.tcl $(FLOW_LIBRARY) $(SDC) --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(STAMPS)/route.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/route.tcl $(FLOW_LIBRARY) --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
@@ -101,7 +101,7 @@ $(STAMPS)/finish.stamp: FORCE
 	  --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(STAMPS)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu/macro_diodes.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(STAMPS)/views.stamp: FORCE
@@ -321,6 +321,7 @@ ci:
 	$(MAKE) --no-print-directory lp-lockstep
 	$(MAKE) --no-print-directory lp-flow-ci
 	$(MAKE) --no-print-directory lp-early
+	$(MAKE) --no-print-directory bad-input-antenna
 
 # Placement picture
 picture: $(FLOW)/place.png
@@ -363,7 +364,8 @@ RESET_DESIGN ?= design.json
 SCAN_OFF_CHAIN ?=
 SCAN_SPARES ?=
 CLOCK_SPARES ?=
-OWN_CHECKS := check-outline check-clock check-current check-topmetal2 check-correlation check-margin check-scan check-reset
+OWN_CHECKS := check-outline check-clock check-current check-topmetal2 check-antenna check-correlation check-margin check-scan \
+  check-reset
 
 .PHONY: own-checks $(OWN_CHECKS) check-clock-tree-slow check-clock-tree-fast check-clock-final-slow check-clock-final-fast \
   own-checks-bad-inputs
@@ -402,6 +404,17 @@ check-topmetal2:
 	@mkdir -p $(CHECK_LOGS)
 	$(CHECK_TIMEOUT) $(PYTHON_EXE) flow/checks/topmetal2.py --gds $(FINAL_GDS) --layer-map $(LAYER_MAP) \
 	  --report $(CHECKS)/topmetal2.rpt | tee $(CHECK_LOGS)/topmetal2.log
+
+# Antenna ratios on the final GDS, with the metal and gates inside the SRAMs
+# The check writes a stricter copy of the kit's antenna deck into its folder and
+# runs it on the whole layout, which can take half an hour.
+ANTENNA_DECK := $(KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_TIMEOUT := timeout 7200
+ANTENNA_CHECK = $(PYTHON_EXE) flow/checks/antenna.py --kit-deck $(ANTENNA_DECK) --threads $(CHECK_THREADS)
+check-antenna:
+	@mkdir -p $(CHECK_LOGS)
+	$(ANTENNA_TIMEOUT) $(ANTENNA_CHECK) --gds $(FINAL_GDS) --top coypu_hcu --work $(CHECKS)/antenna \
+	  --report $(CHECKS)/antenna.rpt | tee $(CHECK_LOGS)/antenna.log
 
 # Per-layer wire values against extraction of the final layout
 check-correlation:
@@ -467,8 +480,8 @@ check-reset:
 # Bad inputs for the project checks
 # Each check runs on an input made wrong on purpose and must fail with the named symptom.
 BAD := $(CHECK_CASES)
-BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-correlation \
-  bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2 bad-input-eco3
+BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-antenna bad-input-antenna-layout \
+  bad-input-correlation bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2 bad-input-eco3
 .PHONY: $(BAD_INPUTS)
 
 own-checks-bad-inputs:
@@ -519,6 +532,31 @@ bad-input-topmetal2:
 	$(PYTHON_EXE) tests/cases/checks/topmetal2_layout.py wide $(BAD)/topmetal2_wide.gds
 	$(EXPECT_FAILURE) --name "TopMetal2 wide lines" --says "wide TopMetal2 lines" --log $(BAD)/topmetal2_wide.log -- \
 	  $(PYTHON_EXE) flow/checks/topmetal2.py --gds $(BAD)/topmetal2_wide.gds --layer-map $(LAYER_MAP) --report $(BAD)/topmetal2_wide.rpt
+
+# A gate whose Metal1 line has no diode, one whose diode only Metal2 joins (which
+# the kit's deck passes), and one with the diode on the line's own Metal1
+bad-input-antenna:
+	@mkdir -p $(BAD)/antenna
+	for kind in bare late near; do $(PYTHON_EXE) tests/cases/checks/antenna_layout.py $$kind $(BAD)/antenna/$$kind.gds; done
+	$(EXPECT_FAILURE) --name "antenna without a diode" --says "FAIL antenna_case (1.000, 0.250) Metal1 461.5" \
+	  --log $(BAD)/antenna_bare.log -- $(ANTENNA_CHECK) --gds $(BAD)/antenna/bare.gds --top antenna_case \
+	  --work $(BAD)/antenna/bare --report $(BAD)/antenna/bare.rpt
+	$(EXPECT_FAILURE) --name "antenna with a diode that only Metal2 joins" --says "FAIL antenna_case (1.000, 0.250) Metal1 461.5" \
+	  --log $(BAD)/antenna_late.log -- $(ANTENNA_CHECK) --gds $(BAD)/antenna/late.gds --top antenna_case \
+	  --work $(BAD)/antenna/late --report $(BAD)/antenna/late.rpt
+	$(ANTENNA_CHECK) --gds $(BAD)/antenna/near.gds --top antenna_case --work $(BAD)/antenna/near \
+	  --report $(BAD)/antenna/near.rpt | tee $(BAD)/antenna_near.log
+	$(EXPECT_FAILURE) --name "antenna on a missing layout" --says "does not exist" --log $(BAD)/antenna_missing.log -- \
+	  $(ANTENNA_CHECK) --gds $(BAD)/antenna/missing.gds --top antenna_case --work $(BAD)/antenna/missing \
+	  --report $(BAD)/antenna/missing.rpt
+
+# Release 1.0's routed layout before the ECO, whose SRAM inputs have no diodes yet
+bad-input-antenna-layout:
+	@mkdir -p $(BAD)/antenna
+	$(EXPECT_FAILURE) --name "antenna on the routed layout without SRAM input diodes" \
+	  --says "Metal3 225.5 x1, in RM_IHPSG13_2P_512x32_c2_bm_bist" --log $(BAD)/antenna_finish.log -- \
+	  $(ANTENNA_TIMEOUT) $(ANTENNA_CHECK) --gds $(FINISH_GDS) --top coypu_hcu --work $(BAD)/antenna/finish \
+	  --report $(BAD)/antenna/finish.rpt
 
 bad-input-correlation:
 	awk '/^\*D_NET/ { $$3 = $$3 * 1.3 } { print }' $(CHECKS)/correlation/extract.spef > $(BAD)/extract_high_c.spef
@@ -612,7 +650,7 @@ $(ECO1_STAMPS)/function.stamp: $(ECO1_CONES) FORCE
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(ECO1_STAMPS)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu/macro_diodes.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 # Patched copy of the sources
@@ -673,7 +711,7 @@ eco1-signoff: $(ECO1_FINAL_GDS) $(ECO1_VIEWS)/coypu_hcu.v $(ECO1_DESIGN) $(ECO1_
 eco1-own-checks:
 	@mkdir -p $(ECO1)/checks/logs
 	status=0 ; $(MAKE) --no-print-directory check-eco1-hold || status=1 ; \
-	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
+	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-antenna check-scan \
 	  check-reset CHECKS=$(ECO1)/checks FINAL_DB=$(ECO1_FINAL_DB) FINAL_GDS=$(ECO1_FINAL_GDS) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
 	  SCAN_NETLIST=$(ECO1_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(FLOW)/reports/scan_chains.txt SCAN_OFF_CHAIN=eco/eco1/new_registers.txt \
 	  RESET_DESIGN=$(ECO1_DESIGN) || status=1 ; \
@@ -758,7 +796,7 @@ $(ECO2_STAMPS)/scan_spare.stamp: FORCE
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(ECO2_STAMPS)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu/macro_diodes.tcl flow/scripts/stream.py $(FLOW_LIBRARY) $(SDC) constraints/shift.sdc constraints/common.sdc \
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(ECO2_STAMPS)/views.stamp: FORCE
@@ -819,7 +857,7 @@ eco2-signoff: $(ECO2_FINAL_GDS) $(ECO2_VIEWS)/coypu_hcu.v $(ECO1_DESIGN) $(ECO1_
 eco2-own-checks:
 	@mkdir -p $(ECO2_CHECKS)/logs
 	status=0 ; $(MAKE) --no-print-directory check-eco1-hold || status=1 ; \
-	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
+	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-antenna check-scan \
 	  check-reset CHECKS=$(ECO2_CHECKS) FINAL_DB=$(ECO2_FINAL_DB) FINAL_GDS=$(ECO2_FINAL_GDS) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
 	  SCAN_NETLIST=$(ECO2_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(ECO2_CHAINS) SCAN_SPARES='$(ECO2_SPARES)' CLOCK_SPARES='$(ECO2_SPARES)' \
 	  RESET_DESIGN=$(ECO1_DESIGN) || status=1 ; \
@@ -1002,7 +1040,7 @@ eco3-signoff: $(ECO3_FINAL_GDS) $(ECO3_VIEWS)/coypu_hcu.v $(ECO3_DESIGN) $(ECO3_
 eco3-own-checks:
 	@mkdir -p $(ECO3_CHECKS)/logs
 	status=0 ; $(MAKE) --no-print-directory check-eco3-hold || status=1 ; \
-	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-scan \
+	$(MAKE) -k --no-print-directory check-clock-final-slow check-clock-final-fast check-current check-topmetal2 check-antenna check-scan \
 	  check-reset CHECKS=$(ECO3_CHECKS) FINAL_DB=$(ECO3_FINAL_DB) FINAL_GDS=$(ECO3_FINAL_GDS) SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT) \
 	  SCAN_NETLIST=$(ECO3_VIEWS)/coypu_hcu.v SCAN_CHAINS=$(ECO3_CHAINS) SCAN_SPARES='$(shell cat $(ECO3_SPARE_FLOPS))' \
 	  CLOCK_SPARES='$(shell cat $(ECO3_SPARE_FLOPS))' RESET_DESIGN=$(ECO3_DESIGN) || status=1 ; \
@@ -1158,7 +1196,7 @@ $(GRADE_STAMPS)/cts_repair.stamp: FORCE
 	  $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc $(GRADE_SET)
 
 $(GRADE_STAMPS)/global_route.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu_125/global_route.tcl flow/coypu_hcu_125/repair.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
+	@$(STAMP) $@ flow/coypu_hcu_125/global_route.tcl flow/coypu_hcu_125/repair.tcl flow/coypu_hcu/macro_diodes.tcl $(GRADE_LIBRARY) $(GRADE_SDC) $(GRADE_SET)
 
 $(GRADE_STAMPS)/route.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/route.tcl $(GRADE_LIBRARY) $(GRADE_SET)
@@ -1167,7 +1205,7 @@ $(GRADE_STAMPS)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/finish.tcl flow/scripts/stream.py $(GRADE_LIBRARY) $(GRADE_SET)
 
 $(GRADE_STAMPS)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/scripts/stream.py $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc \
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu/macro_diodes.tcl flow/scripts/stream.py $(GRADE_LIBRARY) $(GRADE_SDC) constraints/shift.sdc \
 	  constraints/common.sdc $(GRADE_SET)
 
 $(GRADE_STAMPS)/views.stamp: FORCE
@@ -1297,8 +1335,8 @@ grade125-own-checks:
 	status=0 ; $(MAKE) --no-print-directory grade125-floorplan-check CHECK_DB=$(GRADE_PLACE_DB) || status=1 ; \
 	$(MAKE) --no-print-directory check-grade125-hold || status=1 ; \
 	$(MAKE) --no-print-directory check-grade125-proofs || status=1 ; \
-	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-correlation check-margin check-scan \
-	  check-reset $(GRADE_CHECK_VARS) || status=1 ; \
+	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-antenna check-correlation check-margin \
+	  check-scan check-reset $(GRADE_CHECK_VARS) || status=1 ; \
 	exit $$status
 
 grade125-floorplan-check:
@@ -1460,7 +1498,7 @@ $(LP_STAMPS)/cts_repair.stamp: FORCE
 	  $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
 
 $(LP_STAMPS)/global_route.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu_125/global_route.tcl flow/coypu_hcu_125/repair.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
+	@$(STAMP) $@ flow/coypu_hcu_125/global_route.tcl flow/coypu_hcu_125/repair.tcl flow/coypu_hcu/macro_diodes.tcl $(LP_LIBRARY) $(LP_SDC) $(LP_SET)
 
 $(LP_STAMPS)/route.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/route.tcl $(LP_LIBRARY) $(LP_SET)
@@ -1469,7 +1507,7 @@ $(LP_STAMPS)/finish.stamp: FORCE
 	@$(STAMP) $@ flow/coypu_hcu/finish.tcl flow/scripts/stream.py $(LP_LIBRARY) $(LP_SET)
 
 $(LP_STAMPS)/eco.stamp: FORCE
-	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu_lp/reroute.tcl flow/scripts/spef_islands.py flow/lib/extract.tcl \
+	@$(STAMP) $@ flow/coypu_hcu/eco.tcl flow/coypu_hcu/macro_diodes.tcl flow/coypu_hcu_lp/reroute.tcl flow/scripts/spef_islands.py flow/lib/extract.tcl \
 	  flow/scripts/stream.py $(LP_LIBRARY) $(LP_SDC) constraints/shift.sdc constraints/common.sdc $(LP_SET)
 
 $(LP_STAMPS)/views.stamp: FORCE
@@ -1592,8 +1630,8 @@ lp-own-checks:
 	status=0 ; $(MAKE) --no-print-directory lp-floorplan-check CHECK_DB=$(LP_PLACE_DB) || status=1 ; \
 	$(MAKE) --no-print-directory check-lp-gating || status=1 ; \
 	$(MAKE) --no-print-directory lp-lockstep || status=1 ; \
-	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-correlation check-margin check-scan \
-	  check-reset $(LP_CHECK_VARS) || status=1 ; \
+	$(MAKE) -k --no-print-directory check-clock check-current check-topmetal2 check-antenna check-correlation check-margin \
+	  check-scan check-reset $(LP_CHECK_VARS) || status=1 ; \
 	exit $$status
 
 lp-floorplan-check:

@@ -157,11 +157,10 @@ proc eco_detailed_route { } {
   }
 }
 
-# Repair, legalize and route one round
-proc eco_repair { round } {
-  global block platform route eco report_dir test_controls marked
-
-  # Note each cell's master and place, and each net's pin count
+# Note each cell's master and place, and each net's pin count
+# eco_reroute compares the design with this note.
+proc eco_note { } {
+  global block
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -170,6 +169,14 @@ proc eco_repair { round } {
   foreach net [$block getNets] {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
   }
+  return [list $before $pin_counts]
+}
+
+# Repair, legalize and route one round
+proc eco_repair { round } {
+  global block platform route eco report_dir test_controls
+
+  lassign [eco_note] before pin_counts
 
   # Delay each pin that hold leaves under the floor on this round's extraction
   # repair_timing judges a pin again on the estimate of the nets it has changed,
@@ -235,6 +242,16 @@ proc eco_repair { round } {
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 0 $test_controls
 
+  eco_reroute "round $round" $before $pin_counts [expr { $round == 0 }]
+}
+
+# Legalize, route and fill after an edit
+# Only the cells that are new or changed since the note are legalized, and only
+# the nets whose pins changed, and with markers those of the router's last
+# markers, are routed again.
+proc eco_reroute { step before pin_counts markers } {
+  global block platform route report_dir marked
+
   # Legalize only the new and resized cells
   set locked {}
   foreach inst [$block getInsts] {
@@ -273,7 +290,7 @@ proc eco_repair { round } {
       dict set touched $name $net
     }
   }
-  if { $round == 0 } {
+  if { $markers } {
     set touched [dict merge $touched $marked]
   }
   set destroyed 0
@@ -284,7 +301,7 @@ proc eco_repair { round } {
       incr destroyed
     }
   }
-  puts "eco: round $round touched [dict size $touched] nets, $destroyed wires removed for rerouting"
+  puts "eco: $step touched [dict size $touched] nets, $destroyed wires removed for rerouting"
 
   # Route the touched nets
   global_route -end_incremental -congestion_report_file $report_dir/6_final_congestion.rpt
@@ -300,7 +317,7 @@ proc eco_repair { round } {
     incr antenna_round
   }
   if { [check_antennas -report_file $report_dir/6_final_antennas.rpt] } {
-    utl::warn FLW 64 "antenna violations remain after round $round, see $report_dir/6_final_antennas.rpt"
+    utl::warn FLW 64 "antenna violations remain after $step, see $report_dir/6_final_antennas.rpt"
   }
 
   # Fill again and connect the supplies
@@ -308,6 +325,13 @@ proc eco_repair { round } {
   check_placement -verbose
   global_connect
 }
+
+# Check that each SRAM input has its antenna diode
+# Global route put them in. A diode that a level's earlier edit left missing is
+# added here, before the first extraction, so that the rounds time and repair
+# its net.
+source flow/coypu_hcu/macro_diodes.tcl
+macro_diode_insert $report_dir/6_final_macro_diodes.rpt
 
 # Repair in rounds until both modes are clean at every corner
 # Each round is timed on its own extraction, so a net that repair judged on an
