@@ -410,6 +410,7 @@ check-topmetal2:
 # runs it on the whole layout, which can take half an hour.
 ANTENNA_DECK := $(KIT)/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_TIMEOUT := timeout 7200
+ANTENNA_SRAM_GDS := $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 ANTENNA_CHECK = $(PYTHON_EXE) flow/checks/antenna.py --kit-deck $(ANTENNA_DECK) --threads $(CHECK_THREADS)
 check-antenna:
 	@mkdir -p $(CHECK_LOGS)
@@ -480,7 +481,7 @@ check-reset:
 # Bad inputs for the project checks
 # Each check runs on an input made wrong on purpose and must fail with the named symptom.
 BAD := $(CHECK_CASES)
-BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-antenna bad-input-antenna-layout \
+BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-antenna \
   bad-input-correlation bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2 bad-input-eco3
 .PHONY: $(BAD_INPUTS)
 
@@ -534,29 +535,26 @@ bad-input-topmetal2:
 	  $(PYTHON_EXE) flow/checks/topmetal2.py --gds $(BAD)/topmetal2_wide.gds --layer-map $(LAYER_MAP) --report $(BAD)/topmetal2_wide.rpt
 
 # A gate whose Metal1 line has no diode, one whose diode only Metal2 joins (which
-# the kit's deck passes), and one with the diode on the line's own Metal1
+# the kit's deck passes), one with the diode on the line's own Metal1, which must
+# pass, and the kit's two-port SRAM with a 200 um line from an address input
 bad-input-antenna:
 	@mkdir -p $(BAD)/antenna
 	for kind in bare late near; do $(PYTHON_EXE) tests/cases/checks/antenna_layout.py $$kind $(BAD)/antenna/$$kind.gds; done
-	$(EXPECT_FAILURE) --name "antenna without a diode" --says "FAIL antenna_case (1.000, 0.250) Metal1 461.5" \
+	$(EXPECT_FAILURE) --name "antenna without a diode" --says "antenna_case (1.000, 0.250) Metal1 461.5" \
 	  --log $(BAD)/antenna_bare.log -- $(ANTENNA_CHECK) --gds $(BAD)/antenna/bare.gds --top antenna_case \
 	  --work $(BAD)/antenna/bare --report $(BAD)/antenna/bare.rpt
-	$(EXPECT_FAILURE) --name "antenna with a diode that only Metal2 joins" --says "FAIL antenna_case (1.000, 0.250) Metal1 461.5" \
+	$(EXPECT_FAILURE) --name "antenna with a diode that only Metal2 joins" --says "antenna_case (1.000, 0.250) Metal1 461.5" \
 	  --log $(BAD)/antenna_late.log -- $(ANTENNA_CHECK) --gds $(BAD)/antenna/late.gds --top antenna_case \
 	  --work $(BAD)/antenna/late --report $(BAD)/antenna/late.rpt
 	$(ANTENNA_CHECK) --gds $(BAD)/antenna/near.gds --top antenna_case --work $(BAD)/antenna/near \
 	  --report $(BAD)/antenna/near.rpt | tee $(BAD)/antenna_near.log
+	$(PYTHON_EXE) tests/cases/checks/antenna_layout.py sram $(BAD)/antenna/sram.gds $(ANTENNA_SRAM_GDS)
+	$(EXPECT_FAILURE) --name "antenna on an SRAM input with a 200 um line" --says "FAIL gate in RM_IHPSG13_2P_512x32_c2_bm_bist" \
+	  --log $(BAD)/antenna_sram.log -- $(ANTENNA_CHECK) --gds $(BAD)/antenna/sram.gds --top antenna_case \
+	  --work $(BAD)/antenna/sram --report $(BAD)/antenna/sram.rpt
 	$(EXPECT_FAILURE) --name "antenna on a missing layout" --says "does not exist" --log $(BAD)/antenna_missing.log -- \
 	  $(ANTENNA_CHECK) --gds $(BAD)/antenna/missing.gds --top antenna_case --work $(BAD)/antenna/missing \
 	  --report $(BAD)/antenna/missing.rpt
-
-# Release 1.0's routed layout before the ECO, whose SRAM inputs have no diodes yet
-bad-input-antenna-layout:
-	@mkdir -p $(BAD)/antenna
-	$(EXPECT_FAILURE) --name "antenna on the routed layout without SRAM input diodes" \
-	  --says "Metal3 225.5 x1, in RM_IHPSG13_2P_512x32_c2_bm_bist" --log $(BAD)/antenna_finish.log -- \
-	  $(ANTENNA_TIMEOUT) $(ANTENNA_CHECK) --gds $(FINISH_GDS) --top coypu_hcu --work $(BAD)/antenna/finish \
-	  --report $(BAD)/antenna/finish.rpt
 
 bad-input-correlation:
 	awk '/^\*D_NET/ { $$3 = $$3 * 1.3 } { print }' $(CHECKS)/correlation/extract.spef > $(BAD)/extract_high_c.spef

@@ -189,15 +189,16 @@ def main():
 
     # Judge and report
     lines = [f"# Antenna check of {args.gds} with the stricter copy of the kit's deck (written by flow/checks/antenna.py)",
-             f"# gates over the technology LEF's cumulative metal ratio of {LEF_RATIO:g}: cell, gate center in um, "
-             "first layer over it, highest cumulative ratio, copies, instance of the top cell under it"]
+             f"# gates over the technology LEF's cumulative metal ratio of {LEF_RATIO:g}: verdict, the top cell's instance "
+             "under the gate, the report's cell, gate center in um, "
+             "first layer over it, highest cumulative ratio, copies"]
     places = instance_names(args.gds, args.top, [center for cell, center in gates]) if gates else {}
     over_bound = 0
     for (cell, (x, y)), (first, highest, count) in sorted(gates.items(), key=lambda entry: (-entry[1][1], entry[0])):
         if highest > args.metal_bound:
             over_bound += 1
         verdict = "FAIL" if highest > args.metal_bound else ("MISS" if highest > LEF_RATIO else "AT")
-        lines.append(f"{verdict} {cell} ({x:.3f}, {y:.3f}) {first} {highest:.1f} x{count}, in {places[(x, y)]}")
+        lines.append(f"{verdict} gate in {places[(x, y)]}: {cell} ({x:.3f}, {y:.3f}) {first} {highest:.1f} x{count}")
     for category, cell, center, count in others:
         where = f"({center[0]:.3f}, {center[1]:.3f})" if center else "(no polygon)"
         lines.append(f"FAIL {category} {cell} {where} x{count}")

@@ -4,7 +4,9 @@
 # 0.3 x 100 um, a cumulative ratio of 461 on Metal1. 'bare' has no diode, 'late'
 # has an n+ diode of 0.36 um2 that only a Metal2 bridge joins, so that the kit's
 # deck counts it at every layer while the Metal1 step stands unprotected, and
-# 'near' has the same diode on the line's own Metal1.
+# 'near' has the same diode on the line's own Metal1. 'sram' is the kit's
+# two-port SRAM, read from its GDS at run time, with a 200 um Metal2 line from an
+# address input and no diode, so that the gates and metal inside the macro count.
 
 import sys
 
@@ -17,14 +19,32 @@ METAL1 = (8, 0)
 VIA1 = (19, 0)
 METAL2 = (10, 0)
 RECOG_DIODE = (99, 31)
+SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 
 def rectangle(cell, layout, layer, left, bottom, right, top):
     cell.shapes(layout.layer(*layer)).insert(kdb.DBox(left, bottom, right, top))
 
 
+def sram_case(path, macro_gds):
+    # The two-port SRAM with a Metal2 line of 0.26 x 200 um from its B_ADDR[8]
+    # pin, whose LEF puts it at x = 312.115 to 312.375 um on the bottom edge
+    layout = kdb.Layout()
+    layout.read(macro_gds)
+    macro = layout.cell(SRAM)
+    if macro is None:
+        sys.exit(f"antenna_layout: {macro_gds} has no cell {SRAM}")
+    top = layout.create_cell("antenna_case")
+    top.insert(kdb.DCellInstArray(macro.cell_index(), kdb.DTrans(0, 0)))
+    rectangle(top, layout, METAL2, 312.115, -200.0, 312.375, 0.26)
+    layout.write(path)
+
+
 def main():
     kind, path = sys.argv[1], sys.argv[2]
+    if kind == "sram":
+        sram_case(path, sys.argv[3])
+        return
     if kind not in ("bare", "late", "near"):
         sys.exit(f"antenna_layout: unknown kind {kind}")
     layout = kdb.Layout()
