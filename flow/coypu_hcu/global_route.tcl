@@ -69,16 +69,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_hold.rpt
 
-# Put an antenna diode beside each SRAM input and route again
+# Put an antenna diode beside each SRAM input, route and repair once more
 # check_antennas judges an SRAM by its LEF alone (flow/coypu_hcu/macro_diodes.tcl).
-# The diodes go in after the repair rounds, so that those rounds and the names
-# of the cells they add stay as they were, and the whole design is routed again,
-# so that the router plans the diodes' nets together with every other net. An
-# incremental route of the same nets on the routed layout took four of them
-# round the coefficient tables, up to 2 mm for 0.3 mm, with slews of 1.1 ns.
 source flow/coypu_hcu/macro_diodes.tcl
-macro_diode_place $report_dir/5_1_grt_macro_diodes.rpt
-global_route -congestion_report_file $report_dir/5_1_grt_congestion_diodes.rpt -verbose
+macro_diode_global_route $report_dir/5_1_grt_macro_diodes.rpt
 
 # Repair antennas with a ratio margin
 repair_antennas [lindex $platform(antenna_cell) 0] -iterations 5 -ratio_margin $route(antenna_margin)

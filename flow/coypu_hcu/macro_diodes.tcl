@@ -10,8 +10,8 @@
 # out: each has a tie cell of its own, placed within 31 um of the pin in release
 # 1.0's placement, and the tie cell's drain joins the net as a diode does.
 #
-# Global route (global_route.tcl) puts the diodes in with macro_diode_place and
-# routes the design again. The timing ECO (eco.tcl) runs macro_diode_insert,
+# Global route (global_route.tcl) puts the diodes in with macro_diode_global_route
+# after its repair rounds. The timing ECO (eco.tcl) runs macro_diode_insert,
 # which adds a diode only where a pin lacks one, and routes its net
 # incrementally. A pin whose net carries a diode of this step, or another diode
 # within the reach, gets none, so an ECO on a layout that has them adds none.
@@ -112,9 +112,8 @@ proc macro_diode_needed { pins } {
   return $needed
 }
 
-# Put a diode beside each SRAM input that lacks one before global routing
-# Only the diodes are legalized, with every other cell locked, and the caller
-# routes the design again.
+# Put a diode beside each SRAM input that lacks one on the global route
+# Only the diodes are legalized, with every other cell locked.
 proc macro_diode_place { report } {
   global block
   set pins [macro_diode_pins]
@@ -137,6 +136,36 @@ proc macro_diode_place { report } {
   }
   macro_diode_report $pins $report
   return [llength $needed]
+}
+
+# Put the diodes in at global route, route their nets and repair once more
+# This runs after the stage's repair rounds, so that every cell those rounds
+# added keeps its name. The diodes' nets are routed incrementally, and one more
+# round repairs slew, capacitance, setup and hold on the new routes, with no
+# buffer removed: some of those nets go round the macros, and a full route of
+# the whole design instead took nets across the center line up to 2.7 mm for
+# 0.35 mm, which the estimate of the next step did not show.
+proc macro_diode_global_route { report } {
+  global route repair report_dir
+  global_route -start_incremental
+  macro_diode_place $report
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_diodes.rpt
+  estimate_parasitics -global_routing
+  flow_report_timing 5_1_grt_diodes
+  flow_repair_design $route(slew_margin) $route(cap_margin)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_diodes_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route(setup_margin) -skip_pin_swap -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_diodes_setup.rpt
+  estimate_parasitics -global_routing
+  flow_repair_hold $repair(hold_margin)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_diodes_hold.rpt
 }
 
 # Put a diode beside each SRAM input that lacks one on a routed layout
