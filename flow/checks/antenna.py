@@ -146,16 +146,20 @@ def main():
 
     if not os.path.isfile(args.gds):
         stop(f"{args.gds} does not exist")
+    # The deck opens a relative report path from the layout's folder, so every
+    # path given to klayout is absolute.
+    gds = os.path.abspath(args.gds)
     os.makedirs(args.work, exist_ok=True)
-    deck = os.path.join(args.work, "strict_antenna.drc")
-    database = os.path.join(args.work, "antenna.lyrdb")
-    log = os.path.join(args.work, "antenna_deck.log")
+    work = os.path.abspath(args.work)
+    deck = os.path.join(work, "strict_antenna.drc")
+    database = os.path.join(work, "antenna.lyrdb")
+    log = os.path.join(work, "antenna_deck.log")
     write_deck(args.kit_deck, deck)
     if os.path.exists(database):
         os.remove(database)
 
     # Run the deck
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
                "-rd", f"report={database}", "-rd", f"threads={args.threads}"]
     print(f"antenna: running {' '.join(command)}")
     with open(log, "w") as handle:
