@@ -213,8 +213,9 @@ def main():
 
     over_lef = sum(1 for first, highest, count in gates.values() if highest > LEF_RATIO)
     worst = max((highest for first, highest, count in gates.values()), default=0.0)
+    highest = f"highest {worst:.1f}" if gates else f"none at {LEF_RATIO:g} or more, the deck's reporting floor"
     summary = (f"{len(gates)} gates flagged on cumulative metal, {over_lef} over {LEF_RATIO:g}, {over_bound} over "
-               f"{args.metal_bound:g}, highest {worst:.1f}; {len(others)} items of other rules; report {args.report}")
+               f"{args.metal_bound:g}, {highest}; {len(others)} items of other rules; report {args.report}")
     if over_bound or others:
         print(f"antenna: FAIL {summary}")
         sys.exit(1)
