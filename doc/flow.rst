@@ -67,10 +67,10 @@ The targets run in this order, and each depends on the database of the one befor
    "``place``", "``place.tcl``", "``3_place.odb``", "port registers pulled to their pins, tie cells, ``repair_design``, setup repair with ``place(setup_margin)`` on ideal clocks, legalization", "21 s"
    "``cts``", "``clock.tcl``", "``4_1_cts.odb``", "trunk and lane-band taps, trees below the taps, tap balance, SRAM clock lead", "1 min 30 s"
    "``cts-repair``", "``clock_repair.tcl``, ``shift_hold.tcl``", "``4_2_cts_repair.odb``, ``4_cts.odb``", "setup with ``repair(setup_margin)`` and hold at the slow and fast corners, then hold in the shift mode", "41 s"
-   "``global-route``", "``global_route.tcl``", "``5_1_grt.odb``", "TopMetal1 closed to signals and Metal4 blocked over the inner macros, two repair rounds with ``route(setup_margin)``, hold, antennas", "4 min 41 s"
+   "``global-route``", "``global_route.tcl``, ``macro_diodes.tcl``", "``5_1_grt.odb``, ``reports/5_1_grt_macro_diodes.rpt``", "TopMetal1 closed to signals and Metal4 blocked over the inner macros, two repair rounds with ``route(setup_margin)``, hold, then an antenna diode beside each SRAM input that logic drives, its net routed incrementally and one more round of slew, setup and hold repair, antennas", "4 min 41 s"
    "``route``", "``route.tcl``", "``5_2_route.odb``, ``reports/5_2_route_drc.rpt``", "detailed route and up to three antenna rounds", "10 min 2 s"
    "``finish``", "``finish.tcl``, ``stream.py``", "``6_1_finish.odb``, ``.def``, ``.gds``", "fill cells, supply connections, first stream", "8 s"
-   "``eco``", "``eco.tcl``, ``stream.py``", "``6_final.odb``, ``.def``, ``.gds``", "up to four repair rounds, each timed on a fresh extraction in both modes at every corner, then the final fill", "6 min"
+   "``eco``", "``eco.tcl``, ``macro_diodes.tcl``, ``stream.py``", "``6_final.odb``, ``.def``, ``.gds``, ``reports/6_final_macro_diodes.rpt``", "each SRAM input's diode checked (one added and routed where a pin lacks it), then up to four repair rounds, each timed on a fresh extraction in both modes at every corner, then the final fill", "6 min"
    "``views``", "``views.tcl``", "``build/views/``", "GDS, LEF, netlist, SDC, Liberty and SPEF per corner, each corner in a session of its own", "1 min"
 
 Each stage prints its worst slack per clock and writes its reports under ``reports/`` with the stage's name, so ``reports/5_1_grt.timing.rpt`` holds the setup of the global route after repair. The ECO prints one line per round with setup, hold and the electrical limits of both modes, for example in run R20:
@@ -95,8 +95,8 @@ Each stage target depends on a stamp in ``FLOW/stamps`` as well as on the previo
 
    "platform", "``platform.py``", "``MACROS``, ``PDK_ROOT``, ``FLOW_HOME``"
    "synth", "``flow/synth.tcl``, every ``rtl/*.sv``", "``COEF_WIDTH``, Yosys version"
-   "floorplan, global place, place, cts, global route", "the stage script, ``flow/lib/flow.tcl``, ``setup.tcl``, ``wire_rc.tcl``, ``SDC``", "``THREADS``, OpenROAD version"
-   "scan, cts repair, eco", "as above, with ``shift.sdc`` and ``common.sdc`` (cts repair also ``shift_hold.tcl``, eco also ``stream.py``)", "``THREADS``, OpenROAD version"
+   "floorplan, global place, place, cts, global route", "the stage script, ``flow/lib/flow.tcl``, ``setup.tcl``, ``wire_rc.tcl``, ``SDC`` (global route also ``macro_diodes.tcl``)", "``THREADS``, OpenROAD version"
+   "scan, cts repair, eco", "as above, with ``shift.sdc`` and ``common.sdc`` (cts repair also ``shift_hold.tcl``, eco also ``macro_diodes.tcl`` and ``stream.py``)", "``THREADS``, OpenROAD version"
    "route, finish", "the stage script, ``flow/lib/flow.tcl``, ``setup.tcl``, ``wire_rc.tcl`` (finish also ``stream.py``)", "``THREADS``, OpenROAD version"
    "views", "``views.tcl``, ``flow/lib/flow.tcl``, ``setup.tcl``, ``wire_rc.tcl``, ``SDC``, ``common.sdc``", "``THREADS``, OpenROAD version"
 
@@ -189,6 +189,7 @@ Own checks
    "``check-clock``", "insertion delay at most 2.7 ns, skew at most 0.6 ns, SRAM clock lead at most 0.2 ns, on the tree and the final layout at the slow and fast corners, and spare flops (``CLOCK_SPARES``) off the tree", "the placed database, a register clocked straight from the port, a clock-path slew limit of 0.05 ns; on release 1.2, a clocked register listed as a spare", "``no clock tree``, the moved register's pin, ``FAIL clock-path slew``, ``is listed as a spare but is on the clock tree``"
    "``check-current``", "supply current density against the technology LEF's limits, from sign-off's grid solution", "one VDD segment at 1 A, one unreadable row", "``FAIL VDD``, ``cannot parse``"
    "``check-topmetal2``", "no shape on TopMetal2 or TopVia2 in ``6_final.gds``, and no wide TopMetal2 lines (over 5 um) closer than 5 um over a run of more than 50 um", "a TopMetal2 shape, wide TopMetal2 lines", "``TopMetal2 shapes``, ``wide TopMetal2 lines``"
+   "``check-antenna``", "no cumulative metal ratio over 220 and no item of another antenna rule in ``6_final.gds``, by a copy of the kit's antenna deck that ``flow/checks/antenna.py`` writes at run time, in which a diffusion counts at a layer only once the metal up to that layer joins it; the SRAMs' own metal and gates count. Every gate over 200 is listed with the instance under it", "a gate with a 100 um Metal1 line and no diode; the same with a diode that only Metal2 joins, which the kit's deck passes; the kit's two-port SRAM, read from its GDS, with a Metal2 line of 200 um from ``B_ADDR[8]`` and no diode; a missing GDS. The same gate with its diode on Metal1 must pass. ``make ci`` runs these cases", "``Metal1 461.5``, ``FAIL gate in RM_IHPSG13_2P_512x32_c2_bm_bist``, ``does not exist``"
    "``check-correlation``", "median net within 1 +- 0.1 for R and C", "the extracted capacitance 30 % high", "``FAIL against``"
    "``check-margin``", "no endpoint that met a stage's margin fails on the extracted layout before the ECO", "an endpoint that met the global-route margin set to -0.05 ns on the routed layout", "``global route: 1 endpoints met the flow's margin``"
    "``check-scan``", "every chain of the final netlist shifts its pattern intact, and spare flops (``--spares``) stay off the chains", "chain 3 cut, chain 5 listed one flop too long; on release 1.2, the new register's scan input cut and a spare flop listed on chain 5", "``FAIL chain 3``, ``FAIL chain 5 gives length``, ``FAIL chain 5``, ``spare flop spare_g00_flop_0 is listed on chain``"

@@ -268,6 +268,7 @@ The following figures rest on models or a single extraction, or were not checked
 - The models are nominal, their input checks ignore the slew at the pin, and their early clock-to-output delays are optimistic for hold at the level above (see Models against flat timing). They cover only the functional mode. The comparison does not cover the clock tree path arcs, the pin capacitances, or the slew and capacitance limits of the Liberty files.
 - TopMetal1 carries signal wire in the die margin (see TopMetal1 signal wire), because the routing adjustment that keeps signals off TopMetal1 covers only the core. The LEF obstruction covers the margin as well.
 - Power and IR drop are given at the typical corner only. The activity was simulated without cell delays, and the IR analysis is static with ideal straps. Dynamic IR drop was not analysed.
+- Sign-off's antenna check reads the SRAMs as LEF abstracts and leaves out the metal and gates inside them. Each SRAM input that logic drives has an ``sg13g2_antennanp`` beside it, placed at global route, and the project's antenna check reads each final GDS with the SRAMs in place (README, SRAM input diodes). The block's own input pins have no diode of that step: a chip that routes long wires to them judges those nets at its level.
 - Sign-off's DRC did not check density (R27), so density must be checked at the chip level. The own clock check did not run at the typical corner. The R27 sign-off compared its figures with no locked limits, because its lock check was not applicable.
 
 Release 1.1

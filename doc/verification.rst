@@ -195,6 +195,8 @@ The project's own scripts in ``flow/checks/`` cover what the sign-off command do
      - current density of the supply grid against the kit's DC limits, from the sign-off run's grid solution
    * - ``check-topmetal2``
      - no shape on TopMetal2 in the GDS, and the wide-line spacing rule TM2.bR
+   * - ``check-antenna``
+     - on each level's final GDS, a copy of the kit's antenna deck in which a diffusion, a driver's or a diode's, counts at a layer only once the metal up to that layer joins it, with the metal and gates inside the SRAMs, which sign-off's antenna check (``check_antennas`` on the LEF views) leaves out: no cumulative metal ratio over 220 and no item of the deck's other antenna rules; every gate over the technology LEF's 200 is listed
    * - ``check-correlation``
      - the per-layer R and C used before routing, applied to each net's routed length per layer and its vias, within 10 % (median net) of extraction; the global-route estimate by net size is recorded beside it
    * - ``check-margin``

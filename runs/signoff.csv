@@ -34,64 +34,64 @@ coypu_hcu_125,wire_length_um,1.89455e+06
 coypu_hcu_eco1,bench_lane_hits_per_cycle,1
 coypu_hcu_eco1,bench_latency_cycles,10
 coypu_hcu_eco1,bench_rebuild_cycles,7638
-coypu_hcu_eco1,cell_area_um2,506522
+coypu_hcu_eco1,cell_area_um2,509075
 coypu_hcu_eco1,core_area_um2,2.04689e+06
 coypu_hcu_eco1,die_area_um2,2.1733e+06
 coypu_hcu_eco1,excepted_endpoints,1484
 coypu_hcu_eco1,exceptions,17
-coypu_hcu_eco1,hold_slack_ns,0.028124
+coypu_hcu_eco1,hold_slack_ns,0.035182
 coypu_hcu_eco1,max_delays_ns,8
 coypu_hcu_eco1,period_ns,8.695
-coypu_hcu_eco1,power_mw,35.8872
-coypu_hcu_eco1,setup_slack_ns,0.145756
+coypu_hcu_eco1,power_mw,35.919
+coypu_hcu_eco1,setup_slack_ns,0.191219
 coypu_hcu_eco1,synth_cells,23561
 coypu_hcu_eco1,timed_endpoints,17968
-coypu_hcu_eco1,wire_length_um,2.10155e+06
+coypu_hcu_eco1,wire_length_um,2.10698e+06
 coypu_hcu_eco2,bench_lane_hits_per_cycle,1
 coypu_hcu_eco2,bench_latency_cycles,10
 coypu_hcu_eco2,bench_rebuild_cycles,7638
-coypu_hcu_eco2,cell_area_um2,515028
+coypu_hcu_eco2,cell_area_um2,517527
 coypu_hcu_eco2,core_area_um2,2.04689e+06
 coypu_hcu_eco2,die_area_um2,2.1733e+06
 coypu_hcu_eco2,excepted_endpoints,1484
 coypu_hcu_eco2,exceptions,17
-coypu_hcu_eco2,hold_slack_ns,0.02806
+coypu_hcu_eco2,hold_slack_ns,0.035288
 coypu_hcu_eco2,max_delays_ns,8
 coypu_hcu_eco2,period_ns,8.695
-coypu_hcu_eco2,power_mw,35.8948
-coypu_hcu_eco2,setup_slack_ns,0.334845
+coypu_hcu_eco2,power_mw,35.9233
+coypu_hcu_eco2,setup_slack_ns,0.191251
 coypu_hcu_eco2,synth_cells,23561
 coypu_hcu_eco2,timed_endpoints,17971
-coypu_hcu_eco2,wire_length_um,2.10892e+06
+coypu_hcu_eco2,wire_length_um,2.11293e+06
 coypu_hcu_eco3,bench_lane_hits_per_cycle,1
 coypu_hcu_eco3,bench_latency_cycles,10
 coypu_hcu_eco3,bench_rebuild_cycles,7638
-coypu_hcu_eco3,cell_area_um2,515028
+coypu_hcu_eco3,cell_area_um2,517527
 coypu_hcu_eco3,core_area_um2,2.04689e+06
 coypu_hcu_eco3,die_area_um2,2.1733e+06
 coypu_hcu_eco3,excepted_endpoints,1486
 coypu_hcu_eco3,exceptions,17
-coypu_hcu_eco3,hold_slack_ns,0.028068
+coypu_hcu_eco3,hold_slack_ns,0.035297
 coypu_hcu_eco3,max_delays_ns,8
 coypu_hcu_eco3,period_ns,8.695
-coypu_hcu_eco3,power_mw,35.897
-coypu_hcu_eco3,setup_slack_ns,0.333399
+coypu_hcu_eco3,power_mw,35.9252
+coypu_hcu_eco3,setup_slack_ns,0.191251
 coypu_hcu_eco3,synth_cells,23931
 coypu_hcu_eco3,timed_endpoints,17978
-coypu_hcu_eco3,wire_length_um,2.11181e+06
+coypu_hcu_eco3,wire_length_um,2.11578e+06
 coypu_hcu_lp,bench_lane_hits_per_cycle,1
 coypu_hcu_lp,bench_latency_cycles,10
 coypu_hcu_lp,bench_rebuild_cycles,7638
-coypu_hcu_lp,cell_area_um2,560147
+coypu_hcu_lp,cell_area_um2,562700
 coypu_hcu_lp,core_area_um2,2.04689e+06
 coypu_hcu_lp,die_area_um2,2.1733e+06
 coypu_hcu_lp,excepted_endpoints,1506
 coypu_hcu_lp,exceptions,17
-coypu_hcu_lp,hold_slack_ns,0.062991
+coypu_hcu_lp,hold_slack_ns,0.054059
 coypu_hcu_lp,max_delays_ns,8
 coypu_hcu_lp,period_ns,8.695
-coypu_hcu_lp,power_mw,15.5645
-coypu_hcu_lp,setup_slack_ns,0.323726
+coypu_hcu_lp,power_mw,15.5631
+coypu_hcu_lp,setup_slack_ns,0.127258
 coypu_hcu_lp,synth_cells,23702
 coypu_hcu_lp,timed_endpoints,18336
-coypu_hcu_lp,wire_length_um,1.9603e+06
+coypu_hcu_lp,wire_length_um,1.96442e+06

@@ -4,7 +4,7 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off, releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5.** Run R72, `make signoff THREADS=8 RECORD=--record` as one command from an empty build folder on commit 0488c0d, rebuilt every level from synthesis to GDS, ECOs included, ended with SIGNOFF PASS on all six configurations, passed every own check and every target after the two chains, and exited 0 (`runs/r72_signoff_all.rst`). All 58 files of `runs/checksums.txt`, every level's netlist, stage databases and GDS, came out byte-identical to R70's, and R70's final databases and GDS are those that each level was released with (R47, R56, R68; `runs/r70_signoff_all.rst`). Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` is empty. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
+**Status: releases 1.0, 1.2, 1.3, 1.4 and 1.5 signed off, with an antenna diode beside every SRAM input that logic drives; release 1.1 open on one ECO goal.** Run R76, `make signoff THREADS=8 RECORD=--record` on commit db9b425 (the antenna check's path fix and report wording came in during the run, see `runs/r76_sram_diodes.rst`), rebuilt every level from global route to GDS with the diodes, ECOs included, and ended with SIGNOFF PASS on five configurations. Release 1.1 (`coypu_hcu_eco1`) failed one goal of its plan, `nets_rerouted` 610 against 600, which `signoff/pending` lists. The own antenna check, which reads each final GDS with the SRAMs' own metal and gates, found no gate at 200 or more on five levels, and two gates of one delay cell at 202.9 on release 1.5 (see SRAM input diodes below). The layouts that the levels were released with (R47, R56, R68, and their rebuilds up to R72) have no such diodes, and on release 1.0's routed layout before its ECO the same check finds gates up to 225.5 on Metal3 inside a histogram RAM. The rest of this paragraph and the table tell the history of the releases before the diodes. Run R72, `make signoff THREADS=8 RECORD=--record` as one command from an empty build folder on commit 0488c0d, rebuilt every level from synthesis to GDS, ECOs included, ended with SIGNOFF PASS on all six configurations, passed every own check and every target after the two chains, and exited 0 (`runs/r72_signoff_all.rst`). All 58 files of `runs/checksums.txt`, every level's netlist, stage databases and GDS, came out byte-identical to R70's, and R70's final databases and GDS are those that each level was released with (R47, R56, R68; `runs/r70_signoff_all.rst`). Release 1.5, the low-power build at 115 MHz, was signed off with SIGNOFF PASS on its own configuration (run R69, see Release 1.5 below). Release 1.4, the 125 MHz speed grade, was signed off with SIGNOFF PASS from an empty build folder (run R56, see Release 1.4 below), and releases 1.0 to 1.3 were signed off again on that commit and the next (runs R57 to R60), each with its database of run R47, which no changed input rebuilt. Release 1.0 (commit beb9862) was signed off with SIGNOFF PASS from an empty build folder (run R27) and with `signoff run --release` (run R28), and `make signoff` still rebuilds it to a byte-identical layout and signs it off (runs R33, R39, R42, R50). Release 1.1 adds the full-flag interrupt and the ID revision as an ECO on release 1.0's layout (run R32, and R38, R41 and R49 since). Release 1.2 puts release 1.1's new register on a scan chain, adds spare cells for metal-only fixes and writes the views of its layout, as an ECO on release 1.1's layout (run R37, and R40 and R48 since). Release 1.3 adds the histogram freeze bit and revision 2 of `ID` as a metal-only ECO on release 1.2's layout, with every new gate and the new register taken from release 1.2's spares (see Release 1.3 below). `make eco3-signoff` from an empty build folder on the release commit ended with SIGNOFF PASS on its own configuration, with the lock, the frozen check (base layers kept) and the ECO's targets among the passed checks, and all own checks passed (run R47). `signoff/pending` holds two rows: the antenna check that sign-off cannot make inside the SRAMs ('tool:'), for which the own antenna check stands in, and release 1.1's rerouted-net goal of R76. The table gives each target against its measured figure, with the release, run and commit that measured it (records in `runs/`).
 
 | Target | Limit | Measured | Release, run, commit |
 |---|---|---|---|
@@ -58,6 +58,10 @@ Coypu-HCU is the self-calibrating TDC hit corrector of the timing-layer module c
 | 1.5: wire R and C before routing | median net within 10 % of extraction | R 1.000, C 1.009 | 1.5, R70, own correlation check |
 | 1.5: setup margin per stage | no endpoint that meets its global-route margin fails after extraction | 0 of 7,730 that met 0.3 ns at global route; worst +0.040 ns on the routed layout before the ECO; margins 0.1, 0.45 and 0.3 ns, release 1.0's (derived on R24), while this layout's largest near-critical optimism at global route was +0.341 ns | 1.5, R70, own margin check |
 | 1.5: bench and mutants | release 1.3's locked bench, mutants of every changed RTL part, a gate held open caught by an own check | 12 runs pass on RTL and netlist; 34 faults: 33 mutants caught by the bench, the gate held open by the gating check | 1.5, R69, sign-off bench, gatesim, faults |
+
+## SRAM input diodes
+
+Sign-off's antenna check judges the SRAMs by their LEF and leaves out their own metal and gates, so global route (`flow/coypu_hcu/macro_diodes.tcl`) puts an `sg13g2_antennanp` beside each of the 440 SRAM inputs that logic drives, after its repair rounds, routes their nets incrementally and repairs once more; the timing ECO checks that every input has its diode. `make check-antenna`, an own check of every level, runs a stricter copy of the kit's antenna deck on the final GDS with the SRAMs in place and fails above 220; every gate over the LEF's 200 is listed. It stands in for sign-off here (`signoff/pending`, 'tool:'). Run R76 (`runs/r76_sram_diodes.rst`): no gate at 200 or more on releases 1.0 to 1.4; on release 1.5 two gates of one delay cell at 202.9 on Metal5, a miss of the LEF's 200 that is listed and not fixed. Release 1.1's ECO rerouted 610 nets against its plan's 600 (574 in R32), listed in `signoff/pending` and not reworked.
 
 ## Building and testing
 
