@@ -237,10 +237,60 @@ signoff:
 	status=0 ; wait $$releases || status=1 ; wait $$levels || status=1 ; \
 	grep -h "^signoff: \|SIGNOFF " $(BUILD)/signoff_releases.log $(BUILD)/signoff_levels.log ; \
 	run_chain $(SIGNOFF_AFTER) || status=1 ; \
+	if [ -n "$(RECORD)" ]; then $(MAKE) --no-print-directory records-kept || status=1 ; fi ; \
 	grep -h "^signoff: .* failed$$" $(BUILD)/signoff_releases.log $(BUILD)/signoff_levels.log || true ; \
 	if [ $$status = 0 ]; then echo "signoff: every level and every target after the chains passed"; \
 	else echo "signoff: FAILED, see the lines above"; fi ; \
 	exit $$status
+
+# Run records, after make signoff RECORD=--record
+# Sign-off writes each level's figures into runs/signoff.csv, and the margin and
+# correlation checks write their records into runs/ and keep a copy in their
+# build folder. In run R76 a reset of the run's checkout between two levels'
+# sign-off runs put back the old records of release 1.0 and the speed grade, and
+# the next level's sign-off kept the old rows beside its own. records-kept fails
+# when the record differs from any level's run or a record from its copy.
+RECORDS_KEPT_RUNS = $(SIGNOFF_OUT) $(BUILD)/signoff/eco1 $(BUILD)/signoff/eco2 $(BUILD)/signoff/eco3 \
+  $(BUILD)/signoff/grade125 $(BUILD)/signoff/lp
+RECORDS_KEPT_COPIES = runs/correlation.rst=$(CHECKS)/records/correlation.rst \
+  runs/setup_margin.rst=$(CHECKS)/records/setup_margin.rst \
+  runs/grade125_correlation.rst=$(BUILD)/grade125/checks/records/grade125_correlation.rst \
+  runs/grade125_setup_margin.rst=$(BUILD)/grade125/checks/records/grade125_setup_margin.rst \
+  runs/lp_correlation.rst=$(BUILD)/lp/checks/records/lp_correlation.rst \
+  runs/lp_setup_margin.rst=$(BUILD)/lp/checks/records/lp_setup_margin.rst
+.PHONY: records-kept bad-input-records-kept
+
+records-kept:
+	$(PYTHON) flow/scripts/records_kept.py --record runs/signoff.csv $(foreach run,$(RECORDS_KEPT_RUNS),--run $(run)/report.json) \
+	  $(addprefix --copy ,$(RECORDS_KEPT_COPIES))
+
+# The comparison must fail on a changed figure, a missing row and a changed copy,
+# and pass on a record that holds the run's figures
+RECORDS_BAD := $(BUILD)/checks/cases/records
+bad-input-records-kept:
+	@rm -rf $(RECORDS_BAD) && mkdir -p $(RECORDS_BAD)
+	printf '{"name": "level", "figures": {"setup_slack_ns": 0.186392, "power_mw": 35.9012, "bench_latency_cycles": 10.0}}\n' \
+	  > $(RECORDS_BAD)/report.json
+	printf 'name,figure,value\nlevel,bench_latency_cycles,10\nlevel,setup_slack_ns,0.186392\nother,setup_slack_ns,0.4\n' > $(RECORDS_BAD)/kept.csv
+	printf 'name,figure,value\nlevel,bench_latency_cycles,10\nlevel,setup_slack_ns,0.40226\n' > $(RECORDS_BAD)/old.csv
+	printf 'name,figure,value\nother,setup_slack_ns,0.4\n' > $(RECORDS_BAD)/none.csv
+	printf 'record\n' > $(RECORDS_BAD)/committed.rst
+	printf 'record\n' > $(RECORDS_BAD)/built.rst
+	printf 'older record\n' > $(RECORDS_BAD)/old.rst
+	$(PYTHON) flow/scripts/records_kept.py --record $(RECORDS_BAD)/kept.csv --run $(RECORDS_BAD)/report.json \
+	  --copy $(RECORDS_BAD)/committed.rst=$(RECORDS_BAD)/built.rst
+	$(EXPECT_FAILURE) --name "record with an older figure" --says "records_kept: FAIL level setup_slack_ns" \
+	  --log $(RECORDS_BAD)/old.log -- $(PYTHON) flow/scripts/records_kept.py --record $(RECORDS_BAD)/old.csv \
+	  --run $(RECORDS_BAD)/report.json
+	$(EXPECT_FAILURE) --name "record without the level" --says "has no row for level" \
+	  --log $(RECORDS_BAD)/none.log -- $(PYTHON) flow/scripts/records_kept.py --record $(RECORDS_BAD)/none.csv \
+	  --run $(RECORDS_BAD)/report.json
+	$(EXPECT_FAILURE) --name "record file older than its copy" --says "differs from its check's copy" \
+	  --log $(RECORDS_BAD)/copy.log -- $(PYTHON) flow/scripts/records_kept.py --record $(RECORDS_BAD)/kept.csv \
+	  --copy $(RECORDS_BAD)/old.rst=$(RECORDS_BAD)/built.rst
+	$(EXPECT_FAILURE) --name "run folder without a report" --says "cannot read" \
+	  --log $(RECORDS_BAD)/missing.log -- $(PYTHON) flow/scripts/records_kept.py --record $(RECORDS_BAD)/kept.csv \
+	  --run $(RECORDS_BAD)/missing/report.json
 
 # Checksum list of every level's netlist, stage databases and GDS
 # make checksums writes the committed list from the build folder as it stands;
@@ -322,6 +372,7 @@ ci:
 	$(MAKE) --no-print-directory lp-flow-ci
 	$(MAKE) --no-print-directory lp-early
 	$(MAKE) --no-print-directory bad-input-antenna
+	$(MAKE) --no-print-directory bad-input-records-kept
 
 # Placement picture
 picture: $(FLOW)/place.png
@@ -419,7 +470,7 @@ check-antenna:
 
 # Per-layer wire values against extraction of the final layout
 check-correlation:
-	@mkdir -p $(CHECK_LOGS) $(CHECKS)/correlation
+	@mkdir -p $(CHECK_LOGS) $(CHECKS)/correlation $(CHECKS)/records
 	STAGE_DB=$(GRT_DB) STAGE_CORNER=typical STAGE_PARASITICS=global_route STAGE_CLOCKS=propagated \
 	  STAGE_SLACK=$(CHECKS)/correlation/estimate.tsv STAGE_SPEF=$(CHECKS)/correlation/estimate.spef $(CHECK_OPENROAD) flow/checks/stage_timing.tcl \
 	  | tee $(CHECK_LOGS)/correlation_estimate.log
@@ -429,7 +480,8 @@ check-correlation:
 	$(PYTHON) flow/checks/correlation.py --def $(FLOW)/6_final.def --extract $(CHECKS)/correlation/extract.spef \
 	  --wire-rc flow/coypu_hcu/wire_rc.tcl --estimate $(CHECKS)/correlation/estimate.spef \
 	  --run "routed wires of $(FLOW)/6_final.def, extract_parasitics on $(FINAL_DB) with the kit's IHP_rcx_patterns.rules, estimate_parasitics -global_routing on $(GRT_DB) at the typical corner" \
-	  --report $(CHECKS)/correlation.rpt --record $(CORRELATION_RECORD) | tee $(CHECK_LOGS)/correlation.log
+	  --report $(CHECKS)/correlation.rpt --record $(CHECKS)/records/$(notdir $(CORRELATION_RECORD)) | tee $(CHECK_LOGS)/correlation.log
+	cp $(CHECKS)/records/$(notdir $(CORRELATION_RECORD)) $(CORRELATION_RECORD)
 
 # Setup margin per stage against the routed layout before the ECO
 # The routed, filled layout is extracted with the kit's rules and sign-off's slow-corner
@@ -441,7 +493,7 @@ CORRELATION_RECORD ?= runs/correlation.rst
 MARGINS_FROM ?= run R24's routed layout before the ECO, the first with the crossing channel
 MARGIN_DETAIL := STAGE_DETAIL_WINDOW=0.5
 check-margin:
-	@mkdir -p $(CHECK_LOGS) $(CHECKS)/margin
+	@mkdir -p $(CHECK_LOGS) $(CHECKS)/margin $(CHECKS)/records
 	STAGE_DB=$(PLACE_DB) STAGE_PARASITICS=placement STAGE_CLOCKS=ideal STAGE_SLACK=$(CHECKS)/margin/place.tsv \
 	  STAGE_DETAIL=$(CHECKS)/margin/place_paths.tsv $(MARGIN_DETAIL) \
 	  $(CHECK_OPENROAD) flow/checks/stage_timing.tcl | tee $(CHECK_LOGS)/margin_place.log
@@ -461,8 +513,9 @@ check-margin:
 	  --stage "global route=$(CHECKS)/margin/route.tsv=$(CHECKS)/margin/route_paths.tsv=route(setup_margin)" \
 	  --routed $(CHECKS)/margin/routed.tsv --routed-paths $(CHECKS)/margin/routed_paths.tsv \
 	  --run "$(FINISH_DB), extract_parasitics with the kit's IHP_rcx_patterns.rules, capacitance x1.12 for the slow corner" \
-	  --margins-from "$(MARGINS_FROM)" --report $(CHECKS)/margin.rpt --record $(MARGIN_RECORD) \
+	  --margins-from "$(MARGINS_FROM)" --report $(CHECKS)/margin.rpt --record $(CHECKS)/records/$(notdir $(MARGIN_RECORD)) \
 	  | tee $(CHECK_LOGS)/margin.log
+	cp $(CHECKS)/records/$(notdir $(MARGIN_RECORD)) $(MARGIN_RECORD)
 
 # Scan shift through every chain of the final netlist
 check-scan:
@@ -482,7 +535,8 @@ check-reset:
 # Each check runs on an input made wrong on purpose and must fail with the named symptom.
 BAD := $(CHECK_CASES)
 BAD_INPUTS := bad-input-outline bad-input-clock bad-input-current bad-input-topmetal2 bad-input-antenna \
-  bad-input-correlation bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2 bad-input-eco3
+  bad-input-correlation bad-input-margin bad-input-scan bad-input-reset bad-input-eco1-hold bad-input-eco2 bad-input-eco3 \
+  bad-input-records-kept
 .PHONY: $(BAD_INPUTS)
 
 own-checks-bad-inputs:
@@ -644,7 +698,7 @@ $(ECO1_STAMPS)/synth.stamp: FORCE
 	@$(STAMP) $@ flow/synth.tcl $(ECO1_PATCHES) $(RTL_SOURCES) --set "COEF_WIDTH=$(COEF_WIDTH)" --set "YOSYS=$(YOSYS_VERSION)"
 
 $(ECO1_STAMPS)/function.stamp: $(ECO1_CONES) FORCE
-	@$(STAMP) $@ flow/coypu_hcu/function_eco.tcl eco/eco1/settings.tcl $(ECO1_CONES) $(FLOW_LIBRARY) \
+	@$(STAMP) $@ flow/coypu_hcu/function_eco.tcl flow/coypu_hcu/eco_sites.tcl eco/eco1/settings.tcl $(ECO1_CONES) $(FLOW_LIBRARY) \
 	  --set "THREADS=$(THREADS)" --set "OPENROAD=$(OPENROAD_VERSION)"
 
 $(ECO1_STAMPS)/eco.stamp: FORCE
