@@ -356,7 +356,7 @@ The ECO runs in these steps:
 #. In release 1.0's final database, create the cones, move the four pins to them and remove the gates that then drive nothing.
 #. Place the new cells at the mean of the pins they connect to. A released net whose new loads lie more than 50 um from its driver (``eco_patch(tap_distance)``), or would take it over the fanout limit of 8, then feeds them through a single tap buffer beside its driver, so that the long new wire is a new net that repair may change. A near load joins the released net directly. The step stops if a released net then goes over the fanout limit (on this release 56 of the 103 released source nets get a tap, and the fullest has 8 loads).
 #. Hang the new register on the leaf of the register file's gated clock tree with room under the fanout limit that lies nearest to its place, and on the nearest core-reset net with room. No clock buffer is added and no tree cell moves.
-#. Legalize the new cells in free sites with every released cell locked, repair slew, capacitance and setup of the new nets on the global route with every released cell and net marked do-not-touch, route the changed nets incrementally and repair antennas (``flow/coypu_hcu/function_eco.tcl``).
+#. Legalize the new cells in free sites with every released cell locked, and move each new cell that lies under released wires to the free site within 20 um and 4 rows that weighs least (each released net over the cell weighs 3 on Metal1 or Via1, 2 on Metal2 or Via2 and 1 on Metal3 or Via3, and a unit of weight counts as 8 um moved; ``flow/coypu_hcu/eco_sites.tcl``, settings in ``eco/eco1/settings.tcl``). Repair slew, capacitance and setup of the new nets on the global route with every released cell and net marked do-not-touch, route the changed nets incrementally and repair antennas (``flow/coypu_hcu/function_eco.tcl``).
 #. Repair timing in rounds on the extraction with release 1.0's ECO script, unchanged, then fill and write the GDS.
 
 The last step keeps no do-not-touch. Release 1.0's ECO script may put a hold cell in front of a released pin, buffer a released net or resize a released cell, and it legalizes the cells that it resized. The frozen check of the sign-off reports each such change (``cells_resized``, and ``cells_moved`` for a resized cell that legalization moved), and a moved released cell misses the ECO's targets. Release 1.0's own last ECO round was clean (run R27), so no released pin starts under the hold floor.
@@ -383,6 +383,8 @@ The new register is left off the scan chains, so that the chains, their order an
      - the new nets (about 170 in the cones, 103 tap nets, the repair nets) and the released nets that gain or lose a pin
 
 The first whole runs (R29, R30) tapped every released source net and met every target but ``nets_rerouted``: 655. The ECO itself added 275 nets, removed 49 and changed the pins of 146 released ones (470 in all), within the estimate, but the detailed router also rerouted 188 released nets whose pins did not change, within a median 7.6 um of the new cells, and the estimate left those out. The targets were kept, and the ECO now taps only the released nets whose new loads lie far off or would overload them, which gave 225 cells added and 574 nets rerouted (R32).
+
+The antenna diodes at the SRAM inputs changed release 1.0's layout, and on it the same ECO rerouted 610 nets (R76): the 600 of the functional ECO were 226 added, 49 removed, 146 released nets whose pins changed and 179 released neighbours, then 6 more in the antenna repair and 4 in the timing ECO. Of the 179 neighbours, 101 had wire removed over a new cell, whose pins the router could reach only through them. The ECO now moves the new cells off the released wires before it routes (step 6), which cut the weight of the released wires over the new cells from 975 to 206 and the rerouted nets to 533 (R77, the functional and timing ECO on R76's release 1.0 layout).
 
 Release 1.2 ECO
 ---------------

@@ -4,6 +4,7 @@ package require json
 source flow/lib/flow.tcl
 source flow/coypu_hcu/setup.tcl
 source $::env(ECO_SETTINGS)
+source flow/coypu_hcu/eco_sites.tcl
 
 # Repair antennas on the rerouted nets, fill and save for the timing ECO
 # This runs in a session of its own, because repair_antennas crashed (signal 11
@@ -105,6 +106,9 @@ foreach net [$block getNets] {
   dict set pin_counts [$net getName] [llength [$net getITerms]]
 }
 report_line "[dict size $before] cells in $::env(ECO_START)"
+if { [info exists eco_patch(site_window_x)] } {
+  eco_sites_index
+}
 
 # Open the incremental route
 remove_fillers
@@ -454,9 +458,34 @@ foreach register [dict get $patch registers] inst $new_registers {
   }
 }
 
+# Nets whose pins were added or removed, and the nets of the new cells
+proc changed_nets { } {
+  global block before pin_counts
+  set changed {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net getSigType] in {SIGNAL CLOCK} && (![dict exists $pin_counts $name] \
+      || [dict get $pin_counts $name] != [llength [$net getITerms]]) } {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
 # Legalize the new cells beside their loads, with every released cell locked
 proc legalize_new_cells { } {
-  global block before
+  global block before touched pin_counts eco_patch
   set locked {}
   foreach inst [$block getInsts] {
     if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
@@ -465,6 +494,21 @@ proc legalize_new_cells { } {
     }
   }
   detailed_placement
+  if { [info exists eco_patch(site_window_x)] } {
+    set new_cells {}
+    foreach inst [$block getInsts] {
+      if { ![dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+        lappend new_cells $inst
+      }
+    }
+    set rerouted [dict merge $touched [changed_nets]]
+    dict for {name count} $pin_counts {
+      if { [$block findNet $name] == "NULL" } {
+        dict set rerouted $name 1
+      }
+    }
+    eco_sites_refine $new_cells $rerouted
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -523,29 +567,6 @@ foreach diode $freed_diodes {
 # are marked do-not-touch, so repair works on the new nets alone and never
 # resizes or moves a released cell. Repair on every net stopped with RSZ-0074
 # on a released net whose global route it could not rebuild.
-proc changed_nets { } {
-  global block before pin_counts
-  set changed {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [$net getSigType] in {SIGNAL CLOCK} && (![dict exists $pin_counts $name] \
-      || [dict get $pin_counts $name] != [llength [$net getITerms]]) } {
-      dict set changed $name 1
-    }
-  }
-  return $changed
-}
 
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] } {
