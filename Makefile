@@ -44,7 +44,7 @@ YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 FLOW_LIBRARY := flow/lib/flow.tcl flow/coypu_hcu/setup.tcl flow/coypu_hcu/wire_rc.tcl
 
-.PHONY: all platform synth floorplan global-place scan place cts cts-repair global-route route finish eco views signoff \
+.PHONY: all platform synth floorplan layout-picture global-place scan place cts cts-repair global-route route finish eco views signoff \
   flow-ci ci-checks floorplan-check bench early ci picture clean-flow FORCE
 
 all: place
@@ -373,6 +373,13 @@ ci:
 	$(MAKE) --no-print-directory lp-early
 	$(MAKE) --no-print-directory bad-input-antenna
 	$(MAKE) --no-print-directory bad-input-records-kept
+
+# Routed layout picture of release 1.0 (runs/layout.png is a copy)
+layout-picture: $(FLOW)/layout.png
+
+$(FLOW)/layout.png: $(FINAL_DB) flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FINAL_DB) PICTURE=$@ PICTURE_WIDTH=1000 $(OPENROAD) flow/lib/picture.tcl | tee $(LOGS)/layout_picture.log
+	@test -s $@
 
 # Placement picture
 picture: $(FLOW)/place.png

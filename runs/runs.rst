@@ -542,3 +542,43 @@ Each row is a run that decided something. Slack is the worst at the slow corner 
      -
      -
      -
+   * - R75
+     - release 1.0 with the SRAM input diodes added after global route's repair rounds and the whole design routed again, stopped after the ECO's first extraction (``runs/r76_sram_diodes.rst``)
+     - -3.06
+     -
+     -
+     -
+     -
+     -
+   * - R76
+     - every level, make signoff THREADS=8 RECORD=--record on db9b425 with the SRAM input diodes: SIGNOFF PASS on five configurations, release 1.1 SIGNOFF FAIL on nets_rerouted (610 against 600); the run's checkout was reset while it ran, which lost the records of release 1.0 and the speed grade (``runs/r76_sram_diodes.rst``)
+     - +0.127 to +0.191 over the five that passed
+     - 0
+     - / +0.035 to +0.080
+     - 0
+     - 0 router markers, DRC and LVS pass on every level
+     -
+   * - R77
+     - release 1.1's functional and timing ECO by hand on R76's release 1.0 layout, new cells moved off the released wires: 533 nets rerouted (``runs/r77_eco_sites.rst``)
+     - +0.075 on the ECO's extraction
+     -
+     - / +0.036
+     -
+     - 0 router markers
+     -
+   * - R78
+     - every level, make signoff THREADS=8 RECORD=--record from an empty build folder on 64db947 (release 1.1's new cells moved off the released wires): SIGNOFF PASS on all six configurations (28, 30, 29, 30, 29 and 29 passed); release 1.1 nets_rerouted 533 of 600; own checks, comparisons, power breakdown and bad inputs passed; records-kept passed; exit 0, 3 h 16 min (``runs/r78_signoff_all.rst``)
+     - +0.075 to +0.186 over the six levels
+     - 0
+     - / +0.035 to +0.080
+     - 0
+     - 0 router markers, DRC and LVS pass on every level
+     - 33,356 to 35,661 placed
+   * - R79
+     - sign-off's record check without --record on R78's six layouts, each with only the groups that give the recorded figures (bench, constrained, exceptions, placement, power, routing, size, slack) and R78's runs/signoff.csv: record 17 of 17 on each, SIGNOFF PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -
